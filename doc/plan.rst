@@ -1,0 +1,324 @@
+Humpback-tr specification
+=========================
+
+Humpback-tr is one transrater engine of the headend rate-shaper ASIC. It requantizes the DCT levels of two interleaved SD MPEG-2 programs (720x480, 4:2:0, 30 frames/s) to the quantiser scales that the chip's rate controller puts into each macroblock header, and it compensates the drift that requantization causes without leaving the coefficient domain. For every block of every reference picture it keeps a 10-bit error block in DRAM, and for every inter block it predicts the error that the decoder will see from the up to four reference error blocks that the motion vector's window overlaps. It is a flat hard block in IHP SG13G2 at 118 MHz.
+
+The ports, beat formats and registers are in doc/interface.rst. This document gives the function, number formats, schedules, clocks, floorplan and the main sizes and margins.
+
+Throughput
+----------
+
+Two programs give 2 x 1,350 macroblocks x 6 blocks x 30 frames = 486,000 blocks/s. At 118 MHz (8.474 ns) that is 242.8 cycles per block. The tile forms 3,072 products for an inter block whose window overlaps four reference blocks. With 16 multipliers that is 192 cycles, which leaves 50 cycles per block for stalls. Every other unit handles a block in at most 64 cycles of its own port, so the tile sets the rate.
+
+The testbench measures the sustained rate on a stream of inter blocks whose vectors have a half-pel part in both axes, as cycles from the first accepted input beat to the last output beat, divided by the number of blocks (``FIGURE block_cycles``). The limit is 242.8.
+
+The tile takes exactly 16 multipliers (``MULTIPLIERS`` = 16). Its operands are one 64-bit word of four data values and one 64-bit word of four coefficients, whose outer product is 4 x 4. Any other count in the range 14 to 20 would need extra operand registers and a second word per cycle, and gives 3,072/N cycles per block. Elaboration stops on any other value.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``vld_in``
+     - parses the input stream, allocates block slots, writes levels into the hold buffer, queues headers for the output, passes each macroblock to ``fetch`` and ``dequant``, loads the weighting tables
+   * - ``fetch``
+     - reads the reference error blocks of each inter block into the reference banks, copies the co-located error blocks of skipped macroblocks, drains new error blocks to DRAM, keeps the picture fence
+   * - ``tile_seq``, ``tile``
+     - form the predicted error block of each inter block in two passes
+   * - ``ref_banks``, ``matrix_store``, ``inter_store``
+     - the reference banks, the shift-matrix store, and the intermediate and predicted-error store
+   * - ``dequant``
+     - reconstructs each input level
+   * - ``requant``
+     - adds the predicted error, requantizes, writes the error block
+   * - ``err_writeback``
+     - the error write-back buffer
+   * - ``vlc_out``
+     - the output stream
+   * - ``regs``, ``ahb_slave``
+     - registers and the two halves of the register crossing
+   * - ``quant_tables``
+     - the four weighting tables
+   * - ``reset_sync``, ``sync_bits``, ``clock_gate``, ``sram_*``
+     - wrappers of the reset synchronizer, synchronizers, clock gate and the kit's SRAMs
+
+Every block moves through the units in stream order. A block gets a sequence number when ``vld_in`` allocates it, modulo 32, and uses slot (sequence mod 16) in the hold buffer, in each reference bank and in the write-back buffer. A slot is allocated when the block's first level beat arrives (all six at once for a copied macroblock) and freed when ``fetch`` retires the block, after its error block has been read out of the write-back buffer or, for a picture that writes no errors, after it has been requantized. At most 16 blocks are in flight.
+
+A coded macroblock gives six coded blocks. A skipped macroblock in a P picture gives six copied blocks, which ``fetch`` alone handles: each co-located error block is read from the read frame into the write-back buffer, saturated as a bank fill is, and drained to the write frame. A skipped macroblock in a B picture gives no block.
+
+Intra blocks bypass the tile and take a predicted error of zero. The tile's clock is gated off while it has no inter block. Only I and P pictures write error blocks.
+
+An interpolated macroblock of a B picture takes the predicted error of the one reference that its header names (read frame and vector), at full weight, because both would need 6,144 products. B pictures are not references, so the error that this leaves stays inside the picture. The reference model reports its size on interpolated test streams.
+
+Reference windows
+-----------------
+
+Luma block b of macroblock (x, y) starts at pixel (16x + 8 (b mod 2), 16y + 8 (b div 2)), with the macroblock's vector (vx, vy) in half-pels. Chroma blocks start at (8x, 8y), with the vector (vx / 2, vy / 2) truncated toward zero. The window's start in half-pels is X = 2 px + vx, Y = 2 py + vy. Its top-left reference block is (X >> 4, Y >> 4) (arithmetic shift) and the half-pel offsets are dx = X mod 16, dy = Y mod 16. The four reference blocks are (bx + j, by + i) for i, j in 0 and 1, block (i, j) in bank 2 ((by + i) mod 2) + ((bx + j) mod 2), so the four lie in four different banks. A block beyond the picture's edge is read from the frame layout as its index gives; its weight is zero whenever the vector lies inside the picture, as ISO/IEC 13818-2 requires.
+
+Each error value is saturated to the 10-bit range [-512, 511] as a bank is filled, so that a frame that was never written cannot overflow the tile.
+
+Prediction in the DCT domain
+----------------------------
+
+Let C be the orthonormal 8-point DCT-II matrix. For a half-pel offset d (0 to 15), let n = d >> 1 and h = d mod 2, and let the window sample k (0 to 7) be x[n + k] when h is 0 and (x[n + k] + x[n + k + 1])/2 when h is 1, over the 16 samples x of two adjacent blocks. Shift(d, part) is the 8 x 8 matrix that takes the part's 8 samples (part 0 the first block, part 1 the second) to the window, and S(d, part) = C Shift(d, part) C^T. MPEG-2's rounding of half-pel averages is left out, since it is not linear. The predicted error is
+
+    P = sum over i, j of S(dy, i) B(i, j) S(dx, j)^T
+
+where B(i, j) is reference error block (i, j) with rows as vertical frequency. The shift-matrix store holds A(d, part) = S(d, part)^T as matrix 2d + part, 16 words a matrix: word 2k + g holds A[k][4g + n] as lane n (bits 16n + 15 to 16n). Coefficients are two's complement with 14 fraction bits (0x4000 is 1.0). model/shift_matrices.py writes the 512 words.
+
+The horizontal pass forms T(i) = sum over j of B(i, j) A(dx, j) for i = 0 and 1. The vertical pass forms P = sum over i of A(dy, i)^T T(i). The tile's 16 accumulators hold a 4 x 4 sub-tile, acc[a][b] += data[a] x coef[b], for 16 cycles, one for each (part, k) in that order, so each pass uses the same stored words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - sub-tiles, in order
+     - data word
+     - coefficient word
+     - acc[a][b] is
+   * - horizontal
+     - T(0) then T(1), each (r0, c0) = (0, 0), (0, 4), (4, 0), (4, 4)
+     - bank (i, j), column k, rows r0 to r0 + 3
+     - A(dx, j) word 2k + c0/4
+     - T(i)[r0 + a][c0 + b]
+   * - vertical
+     - (r0, c0) = (0, 0), (0, 4), (4, 0), (4, 4)
+     - T(i) row k, columns c0 to c0 + 3
+     - A(dy, i) word 2k + r0/4
+     - P[r0 + b][c0 + a]
+
+The vertical pass ends at the bottom-right sub-tile, which neither scan reaches before index 39 (zigzag 39, alternate 42).
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - bound that fixes it
+   * - error value in a bank
+     - 10-bit range in a 12-bit lane, integer
+     - saturated at fill
+   * - coefficient
+     - 16 bits, 14 fraction bits
+     - entries of S lie within [-1, 1]
+   * - horizontal product into the accumulator
+     - product >>> 5 (floor), 22 bits, 9 fraction bits
+     - 512 x 3.67 x 2^9 < 2^21
+   * - intermediate T
+     - 16 bits, 3 fraction bits: (acc + 32) >>> 6, saturated
+     - 512 x 3.67 x 2^3 < 2^15
+   * - vertical product into the accumulator
+     - product >>> 10 (floor), 22 bits, 7 fraction bits
+     - 1,879 x 3.67 x 2^7 < 2^21
+   * - predicted error P
+     - 16 bits, 1 fraction bit: (acc + 32) >>> 6, saturated
+     - 6,897 x 2 < 2^15
+   * - predicted error added to a coefficient
+     - (P + 1) >>> 1, integer
+     -
+   * - sum G
+     - 13 bits, saturated to [-4096, 4095]
+     -
+   * - error written back
+     - G - F', saturated to [-512, 511]
+     -
+
+3.67 is the largest sum of coefficient magnitudes into one output over both parts, over all 16 offsets, and 1,879 = 512 x 3.67. The model checks that no accumulator and no intermediate leaves its range over all 32 matrices with every error at +511 or -512 in the worst sign pattern.
+
+Tile pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - t
+     - ``tile_seq`` issues bank, store and matrix addresses
+   * - t + 1
+     - SRAMs read
+   * - t + 2
+     - capture registers take the read data at the SRAM pins
+   * - t + 3
+     - 4:1 bank mux (or store word) and coefficient into the operand registers
+   * - t + 4
+     - 16 multipliers into the product registers, shifted by pass
+   * - t + 5
+     - accumulate, or load on the sub-tile's first product
+   * - t + 6
+     - a finished sub-tile moves into the 16-value holding register, rounded and saturated
+   * - t + 7 to t + 10
+     - the holding register writes four words into the store, one a cycle
+
+The holding register frees the accumulators at once, so the tile never waits for the write port. A block takes 128 + 64 cycles of issue, and the next block's horizontal pass follows without a gap. The vertical pass of a block waits until the requantizer has released the predicted-error buffer of the block two earlier. Each sub-tile of P has a written flag, set with its last word.
+
+The store holds T(0) and T(1) of two blocks at words 64q + 16i + 2r + c/4 and the predicted error of two blocks at 128 + 16q + 2r + c/4, where q is the parity of the block's inter-block count.
+
+Dequantization
+--------------
+
+``dequant`` reads the hold buffer in scan order and reconstructs each level QF at raster position (v, u) as ISO/IEC 13818-2 does, with the weighting table of the block's program and type:
+
+* intra DC: F = QF x (8 >> intra DC precision)
+* intra AC: F = (2 QF W s) / 32
+* non-intra: F = ((2 QF + sign(QF)) W s) / 32
+
+where s is the quantiser scale, W the weight and / truncates toward zero. F is saturated to [-2048, 2047]. Mismatch control toggles the least significant bit of F[7][7] when the sum of all 64 values is even, except in a non-intra block whose 64 levels are all zero, which reconstructs to zero. Position (7, 7) is the last in both scans, so the rule is applied in order. Zigzag and alternate scans are ISO/IEC 13818-2's.
+
+Requantization
+--------------
+
+For each coefficient in scan order ``requant`` forms G = F + ((P + 1) >>> 1) (P = 0 in intra blocks), saturated to 13 bits. With the new step's divisor D = W s' (s' the new scale) and the offset o (0 to 15, in sixteenths of the step, intra or inter from OFFSET), the new level is
+
+    |L| = floor((256 |G| + c D) / (16 D)), with c = o in intra blocks and c = o - 8 in non-intra blocks
+
+taken as 0 when the numerator is negative and limited to 2,047, with the sign of G. With o = 8 this rounds to the nearest reconstruction level. The division is exact: a restoring divider of 12 steps, three a cycle. An intra block's DC level passes unchanged and its error is 0.
+
+The new reconstruction F' follows the dequantization rules with s' and L, including saturation and mismatch control (a non-intra block whose 64 new levels are all zero reconstructs to zero). The error G - F', saturated to 10 bits, goes to the write-back buffer at the column-segment position of (v, u) when the picture writes errors.
+
+Requantizer pipeline for the first level of an inter block, counted from cycle t in which the vertical pass makes its last read of the shared store port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - requantizer
+     - tile
+   * - t
+     -
+     - last vertical read
+   * - t + 1
+     - reads P at scan index 0
+     - SRAM read
+   * - t + 2
+     - SRAM read
+     - capture
+   * - t + 3
+     - capture register at the pins
+     - operand registers
+   * - t + 4
+     - lane select, G, numerator
+     - last product
+   * - t + 5 to t + 8
+     - divider, three steps a cycle
+     - accumulate, holding register
+   * - t + 9
+     - level register, sign and limit
+     - store writes
+   * - t + 10
+     - first level leaves the requantizer
+     -
+
+The first requantized level therefore leaves 6 cycles after the last product, against the limit of 8. The final revision's look-ahead of three levels adds 3 cycles (9, against 11). A position of the bottom-right sub-tile is first read at t + 40, long after its written flag is set at t + 10. The testbench asserts the latency on every inter block when the output has room.
+
+Shared memory ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - first
+     - waits
+   * - reference bank
+     - tile reads
+     - fetch fills (DRAM read data is held back)
+   * - shift-matrix store
+     - tile reads
+     - AHB-Lite accesses, refused unless the engine is stopped
+   * - intermediate store, write port
+     - holding register
+     - none
+   * - intermediate store, read port
+     - vertical pass
+     - requantizer
+   * - hold buffer
+     - dequantizer reads
+     - ``vld_in`` writes (``vld_ready`` falls)
+   * - write-back buffer
+     - requantizer writes
+     - fetch drains and copies
+
+A request that waits loses no data and is served in the first free cycle.
+
+Picture fence
+-------------
+
+Before its first DRAM read, the first inter or copied block of a macroblock that starts a picture waits until every earlier block has been retired and every DRAM write has been acknowledged. That covers the previous reference picture of the same program, which the rule names, and costs one pipeline drain a picture.
+
+Clocks, resets and the register crossing
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - contents
+   * - ``clk``
+     - 8.474 ns
+     - 40 ns
+     - everything but the AHB-Lite slave
+   * - ``hclk``
+     - 13.333 ns, asynchronous to clk
+     - 40 ns
+     - ``ahb_slave`` and its half of the crossing
+
+``rst_n`` is asserted asynchronously and released through ``reset_sync`` (two flip-flops). ``hresetn`` resets the ``hclk`` domain directly; it is released on an ``hclk`` edge and timed as a recovery check with the AHB-Lite budget. Every register that the core reads lives in the ``clk`` domain.
+
+A transfer crosses as a request toggle with its address, direction and write data held in the ``hclk`` half, and returns as an acknowledge toggle with read data and an error flag held in the ``clk`` half. Each half learns whether the other is out of reset as a level (``hclk_alive``, ``clk_alive``) through two flip-flops, and each toggle crosses through three, one more than the level, so that a toggle changed by the other side's reset is never seen before that reset.
+
+* The ``hclk`` half answers ERROR to an open or new transfer while its copy of ``clk_alive`` is 0, and then holds its request toggle at 0. After ``hresetn`` ends it keeps a transfer in its data phase for 3 cycles, until its synchronizers have refilled, before it decides.
+* The ``clk`` half performs a request only while its copy of ``hclk_alive`` is 1 and the synchronized request toggle differs from its acknowledge toggle. While the copy is 0 it holds its acknowledge toggle at 0 and drops an unperformed request; an access already performed stays.
+* Neither reset changes a register or SRAM pin of the other domain.
+
+``rst_n`` must stay low for at least 16 ``clk`` cycles and 8 ``hclk`` cycles (135.6 ns at the functional periods), so that the ``hclk`` half sees the reset and clears its toggle before the ``clk`` half leaves reset. ``hresetn`` must stay low for at least 8 ``hclk`` cycles. While ``hresetn`` is low the ``clk`` domain runs on. ``rst_n`` resets the whole ``clk`` domain: every queue, slot, table, register and outstanding DRAM request is dropped, and the chip resets the memory controller's port and the VLD and VLC ends of both streams with it (doc/integration.rst).
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - clk 8.474 ns, hclk 13.333 ns
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - clk and hclk 40 ns, timed together
+
+Full scan with eight chains, balanced within 2%, inserted after the floorplan and stitched by placement. The ``hclk`` flip-flops head chain 7 and reach its ``clk`` flip-flops through a lockup latch. No chain ends on a synchronizer's first stage. ``test_mode`` selects the reset pin at every reset synchronizer's output, and ``scan_en`` drives the clock gates' test enable.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, fixed at RTL freeze for 50% utilization of the base netlist. Utilization is standard-cell area (fill and decap excluded) over the core area left free by the macros and their 20 um halos. The SRAMs block Metal1 to Metal4, have their signal pins on Metal2 along one long edge, and are placed in R0 (pins south) or MX (pins north) only, so that Metal5 straps cross their Metal4 supply pins. Each SRAM's capture registers sit in the channel that its pins face.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - north to south
+   * - west
+     - ``u_ref_bank0`` (R0) over ``u_ref_bank2`` (MX), channel W1; ``u_matrix`` (R0) over ``u_coef_hold`` (MX), channel W2
+   * - east
+     - ``u_ref_bank1`` (R0) over ``u_ref_bank3`` (MX), channel E1; ``u_inter0`` (R0) over ``u_inter1`` (MX), channel E2; ``u_err_wb`` (MX) at the south-east corner
+
+The spine between the columns holds the tile at mid height beside E2, the fetch scheduler at its north end under the DRAM pins, and the clock and scan pins at its south end. The requantizer region between ``u_inter1`` and ``u_err_wb`` holds ``dequant``, ``requant``, ``regs`` and the weighting tables, with the VLC pins beside it; in the base revision a partial placement blockage holds it near 45% so that the final revision's growth fits at no more than 65%.
+
+Pins: VLD stream and AHB-Lite on the west, VLC stream on the east, DRAM links on the north, clocks, resets, test and scan on the south. Signals route on Metal1 to Metal5. The grid uses Metal1 followpins, Metal5 horizontal straps (also over every SRAM) and TopMetal1 vertical straps, which carry the block's supply pins. TopMetal2 belongs to the chip. The clock root is at the south edge; insertion delay is at most 2.7 ns and skew at most 0.6 ns over every ``clk`` sink, SRAM clock pins included.
+
+Final revision
+--------------
+
+The final revision replaces the two offsets by a table of 64 4-bit offsets for intra and one for inter blocks, written over AHB-Lite, and zeroes a level of magnitude 1 at scan index 16 or later whose three neighbours on each side in the block's own transmission order all requantize to zero; the discarded value goes into the error block. For alternate-scan blocks, position and neighbours are counted in the alternate scan, as the levels arrive, because a zigzag reading would need 28 levels of reorder storage in a frozen outline. It lands in the same outline, pin positions and macro placement, and its first level leaves within 11 cycles of the last product.
