@@ -20,7 +20,7 @@ package humpback_pkg;
     logic [SEQ_BITS-1:0] first_seq;
     logic copy;
     logic intra;
-    logic program;
+    logic program_id;
     logic picture_start;
     logic writes_error;
     logic [5:0] mb_x;
@@ -34,7 +34,7 @@ package humpback_pkg;
   // one coded macroblock for the dequantizer and requantizer
   typedef struct packed {
     logic [SEQ_BITS-1:0] first_seq;
-    logic program;
+    logic program_id;
     logic intra;
     logic alternate_scan;
     logic [1:0] dc_precision;

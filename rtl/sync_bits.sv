@@ -1,0 +1,29 @@
+module sync_bits #(
+  parameter int WIDTH = 1,
+  parameter int STAGES = 2,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stages [STAGES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < STAGES; i++) begin
+        stages[i] <= RESET_VALUE;
+      end
+    end else begin
+      stages[0] <= d;
+      for (int i = 1; i < STAGES; i++) begin
+        stages[i] <= stages[i-1];
+      end
+    end
+  end
+
+  assign q = stages[STAGES-1];
+
+endmodule
