@@ -250,7 +250,7 @@ A request that waits loses no data and is served in the first free cycle.
 Picture fence
 -------------
 
-Before its first DRAM read, the first inter or copied block of a macroblock that starts a picture waits until every earlier block has been retired and every DRAM write has been acknowledged. That covers the previous reference picture of the same program, which the rule names, and costs one pipeline drain a picture.
+A header with picture start set opens a fence. The first inter or copied block from there on (the first macroblock of a picture can be intra) waits, before its first DRAM read, until every earlier block has been retired and every DRAM write has been acknowledged, and the fence then closes. That covers the previous reference picture of the same program, which the rule names, and costs one pipeline drain a picture.
 
 Clocks, resets and the register crossing
 ----------------------------------------
