@@ -1,0 +1,3 @@
+rtl/humpback_pkg.sv
+rtl/fetch.sv
+tests/unit/fetch_tb.sv
