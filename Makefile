@@ -1,0 +1,116 @@
+SHELL := /bin/bash
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+design_field = $(shell python3 -c 'import json; field = json.load(open("design.json"))$(1); print(field if isinstance(field, str) else " ".join(field))')
+
+TOP := $(call design_field,["top"])
+RTL := $(call design_field,["files"])
+MACROS := $(call design_field,["macros"])
+BENCH_TOP := $(call design_field,["bench"]["top"])
+BENCH := $(call design_field,["bench"]["files"])
+BENCH_INC := $(call design_field,["bench"]["inc"])
+
+FUNC_SDC := constraints/humpback_tr.func.sdc
+FLOW_SDC := constraints/humpback_tr.flow.sdc
+PORTS_SDC := constraints/humpback_tr.ports.sdc
+
+SYNTH_NETLIST := build/synth/humpback_tr.v
+SYNTH_SDC := build/synth/humpback_tr.sdc
+SIGNOFF_CONFIG := signoff/humpback_tr.toml
+
+# content stamp: the file is rewritten only when the words or the inputs' content change
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha1sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+all: synth
+
+-include tools/pnr.mk
+-include flow/layout.mk
+
+# once the layout include names the placed design, the CI flow ends at placement and its netlist
+# takes the synthesized one's place
+EQUIV_NETLIST = $(or $(PLACED_NETLIST),$(SYNTH_NETLIST))
+EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
+
+include tools/tools.mk
+
+# model
+model:
+	python3 model/test_model.py
+
+# synthesis
+synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
+
+$(SYNTH_SDC): $(FLOW_SDC) $(PORTS_SDC)
+	mkdir -p $(@D)
+	awk '$$1 == "source" && $$2 ~ /^constraints\// { while ((getline line < $$2) > 0) print line; next } { print }' $< > $@
+
+# simulation
+SIM_MODELS = $(wildcard tb/models/*.v) \
+  $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+FOUR_STATE_RUN ?= test=resets
+
+build/sim/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' +define+FUNCTIONAL $(addprefix +incdir+,$(BENCH_INC)) $(RTL) $(SIM_MODELS) $(BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/stamps/verilator.sha1: build/sim/files.f FORCE
+	$(call content_stamp,$(shell verilator --version),build/sim/files.f $(RTL) $(SIM_MODELS) $(BENCH) $(wildcard $(addsuffix /*.svh,$(BENCH_INC))))
+
+build/sim/verilator/$(BENCH_TOP): build/stamps/verilator.sha1
+	rm -rf build/sim/verilator
+	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	  -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module $(BENCH_TOP) \
+	  --Mdir build/sim/verilator -o $(BENCH_TOP) -f build/sim/files.f > build/sim/verilator.log 2>&1 \
+	  || { tail -20 build/sim/verilator.log; exit 1; }
+
+sim: sim-runs sim-four-state
+
+sim-runs: build/sim/verilator/$(BENCH_TOP)
+	python3 scripts/run_bench.py --command build/sim/verilator/$(BENCH_TOP) --logs build/sim/runs
+
+# equivalence
+eqcheck: build/eqcheck/pass
+
+# sign-off
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff/early
+
+signoff: synth layout
+	signoff run $(SIGNOFF_CONFIG)
+
+# continuous integration: every step runs, and the summary counts them
+CI_STEPS = check-function synth $(if $(PLACED_DEF),place) eqcheck early $(if $(PLACED_DEF),floorplan-check)
+
+ci:
+	@mkdir -p build/ci
+	@rm -f build/ci/steps.txt
+	@for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; fi; \
+	  echo "$$result $$step $$((SECONDS - start)) s" >> build/ci/steps.txt; \
+	done
+	@cat build/ci/steps.txt
+	@! grep -q '^FAIL' build/ci/steps.txt
+
+clean:
+	if [ -d build ]; then find build/ -mindepth 1 -delete; fi
+
+FORCE:
+
+.PHONY: all model synth sim sim-runs eqcheck check-function early signoff ci clean FORCE
