@@ -1,0 +1,91 @@
+LAYOUT_VARIANT ?= base
+LAYOUT_NETLIST ?= build/synth/humpback_tr.v
+LAYOUT_SDC ?= $(or $(SYNTH_SDC),constraints/humpback_tr.flow.sdc)
+LAYOUT_THREADS ?= 8
+LAYOUT_HOME = $(abspath build/layout)
+LAYOUT_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/humpback_tr/$(LAYOUT_VARIANT)
+LAYOUT_OUTLINE = $(LAYOUT_HOME)/outline/$(LAYOUT_VARIANT)/outline
+LAYOUT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYOUT_SRAMS = $(foreach m,1P_256x48 1P_512x64 2P_256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(m)_c2_bm_bist.lef)
+
+# the flow's own make, with the settings and hooks of flow/ and the program of tools/pnr.mk
+LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_HOME) FLOW_VARIANT=$(LAYOUT_VARIANT) \
+  NUM_CORES=$(LAYOUT_THREADS) SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+  SDC_FILE=$(abspath $(LAYOUT_SDC)) LAYOUT_OUTLINE=$(LAYOUT_OUTLINE) $(LAYOUT_TOOL_ARGS) \
+  -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+.PHONY: layout-outline layout-floorplan layout-place layout-cts layout-grt layout-route layout-final
+.PHONY: layout-picture layout-timing layout-check layout-check-selftest place floorplan-check layout
+
+# what the rest of the build reads: the placed design, and the final one for sign-off
+PLACED_DEF = $(LAYOUT_RESULTS)/3_5_place_dp.def
+PLACED_NETLIST = $(LAYOUT_RESULTS)/3_5_place_dp.v
+
+place: layout-place
+
+floorplan-check: layout-check layout-check-selftest
+
+layout: layout-final
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_HOME)/humpback_tr.def
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_HOME)/humpback_tr.gds
+
+$(LAYOUT_OUTLINE).mk: $(LAYOUT_NETLIST) flow/outline.py
+	mkdir -p $(dir $@)
+	python3 flow/outline.py --netlist $(LAYOUT_NETLIST) \
+	  --liberty $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lef $(LAYOUT_SRAMS) \
+	  --out $(LAYOUT_OUTLINE) | tee $(LAYOUT_OUTLINE).log
+	rm -f $(LAYOUT_RESULTS)/2_1_floorplan.odb
+
+layout-outline: $(LAYOUT_OUTLINE).mk
+
+# the synthesized netlist enters the flow as its synthesis result; the flow is told not to
+# remake that, so a new netlist removes the database made from the old one
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+	mkdir -p $(LAYOUT_RESULTS)
+	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+layout-floorplan: $(LAYOUT_OUTLINE).mk $(LAYOUT_RESULTS)/1_2_yosys.v
+	$(LAYOUT_FLOW) floorplan
+
+layout-place: layout-floorplan
+	$(LAYOUT_FLOW) place
+
+layout-cts: layout-place
+	$(LAYOUT_FLOW) cts
+
+layout-grt: layout-cts
+	$(LAYOUT_FLOW) grt
+
+layout-route: layout-grt
+	$(LAYOUT_FLOW) route
+
+layout-final: layout-route
+	$(LAYOUT_FLOW) finish
+
+# picture, worst paths and congestion of a saved stage
+LAYOUT_STAGE ?= 3_5_place_dp
+LAYOUT_STAGE_SDC ?= 3_place
+LAYOUT_PICTURE ?= $(LAYOUT_RESULTS)/$(LAYOUT_STAGE).png
+LAYOUT_PICTURE_WIDTH ?= 600
+layout-picture:
+	LAYOUT_DEF=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).def LAYOUT_PICTURE=$(abspath $(LAYOUT_PICTURE)) \
+	LAYOUT_PICTURE_WIDTH=$(LAYOUT_PICTURE_WIDTH) \
+	LAYOUT_LEFS="$(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_SRAMS)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+LAYOUT_CHECK_ARGS = --def $(LAYOUT_RESULTS)/3_5_place_dp.def --chains $(LAYOUT_RESULTS)/scan_chains.tsv \
+  --config flow/config.mk $(LAYOUT_OUTLINE).mk --lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_SRAMS)
+
+layout-check:
+	python3 scripts/check_floorplan.py $(LAYOUT_CHECK_ARGS)
+
+layout-check-selftest:
+	python3 scripts/check_floorplan_selftest.py $(LAYOUT_CHECK_ARGS)
+
+layout-timing:
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=$(LAYOUT_STAGE)_timing \
+	  LAYOUT_STAGE=$(LAYOUT_STAGE) LAYOUT_STAGE_SDC=$(LAYOUT_STAGE_SDC) $(if $(LAYOUT_CONGESTION),LAYOUT_CONGESTION=1)

@@ -1,0 +1,15 @@
+run,stage,worst_setup_ns,tns_ns,worst_hold_ns,overflow_tracks,drc,cell_area_um2
+s01,detailed placement,,,,,,
+p01,detailed placement,0.74,0.00,-0.56,3228,,955632
+p02,detailed placement,1.09,0.00,-0.56,2688,,
+p03,detailed placement,1.12,0.00,-0.56,2026,,
+p04,detailed placement,1.12,0.00,-0.57,14,,948412
+p05,detailed placement,1.11,0.00,-0.56,12,,951383
+c01,clock tree,,,,,,
+c02,clock tree,1.17,0.00,0.10,13,,
+c03,clock tree,1.00,0.00,0.10,18,,
+c04,clock tree,0.96,0.00,0.10,131,,970508
+g01,global route,0.96,0.00,0.10,355,,
+g02,final,0.86,0.00,0.06,23,0,984786
+g03,final,0.82,0.00,0.06,8,0,977054
+f05,sign-off,0.70,0.00,0.04,,0,977054
