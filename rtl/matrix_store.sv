@@ -63,9 +63,18 @@ module matrix_store (
 
   assign host_rdata = host_capture_half ? word[63:32] : word[31:0];
 
+  // checks start at the first reset, because a random start state breaks them before it
+  logic reset_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the host port is served only while the engine is stopped
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(host_req && rd_en))
         else $error("matrix_store: host access during a tile read");
     end

@@ -253,8 +253,17 @@ module tile_seq
     end
   end
 
+  // checks start at the first reset, because a random start state breaks them before it
+  logic reset_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!inter_rd_en || intermediate_written[{step[3], step[2], step[4]}])
         else $error("tile_seq: vertical pass reads an intermediate sub-tile not yet written");
       assert ((accumulate_valid && product_count == 8'd191) == $past(pred_ready, 4))
