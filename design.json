@@ -67,8 +67,11 @@
       "+test=matrices",
       "+test=extreme",
       "+test=interpolated",
+      "+test=intra",
       "+test=stalls",
+      "+test=stalls +seed=2",
       "+test=resets",
+      "+test=resets +seed=2",
       "+test=registers"
     ]
   },

@@ -90,3 +90,18 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode takes rst_n past reset_sync straight to every reset pin of the clk domain"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lockup latch between the hclk and clk flops of scan chain 7, added by scan stitching"
+
+[[allow]]
+what = "constant_output"
+names = ["dram_rd_req_beats", "dram_wr_req_beats"]
+reason = "every DRAM request is one error block of 16 beats; the count is part of the memory controller's link"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "HTRANS bit 0 tells SEQ from NONSEQ, and the slave serves both alike as single transfers"
