@@ -51,7 +51,7 @@ A coded macroblock gives six coded blocks. A skipped macroblock in a P picture g
 
 Intra blocks bypass the tile and take a predicted error of zero. The tile's clock is gated off while it has no inter block. Only I and P pictures write error blocks.
 
-An interpolated macroblock of a B picture takes the predicted error of the one reference that its header names (read frame and vector), at full weight, because both would need 6,144 products. B pictures are not references, so the error that this leaves stays inside the picture. The reference model reports its size on interpolated test streams.
+An interpolated macroblock of a B picture takes the predicted error of the one reference that its header names (read frame and vector), at full weight, because both would need 6,144 products. B pictures are not references, so the error that this leaves stays inside the picture. On the reference model's synthetic streams (model/drift_report.py, scale changes of 4 to 8, 4 to 12 and 8 to 14) the rule raises the RMS drift of B pictures by 2 to 4% over averaging both references, and the fixed-point loop stays within 3% of a floating-point loop over 14 P pictures.
 
 Reference windows
 -----------------
@@ -316,7 +316,11 @@ The outline is a 3:2 rectangle, fixed at RTL freeze for 50% utilization of the b
 
 The spine between the columns holds the tile at mid height beside E2, the fetch scheduler at its north end under the DRAM pins, and the clock and scan pins at its south end. The requantizer region between ``u_inter1`` and ``u_err_wb`` holds ``dequant``, ``requant``, ``regs`` and the weighting tables, with the VLC pins beside it; in the base revision a partial placement blockage holds it near 45% so that the final revision's growth fits at no more than 65%.
 
-Pins: VLD stream and AHB-Lite on the west, VLC stream on the east, DRAM links on the north, clocks, resets, test and scan on the south. Signals route on Metal1 to Metal5. The grid uses Metal1 followpins, Metal5 horizontal straps (also over every SRAM) and TopMetal1 vertical straps, which carry the block's supply pins. TopMetal2 belongs to the chip. The clock root is at the south edge; insertion delay is at most 2.7 ns and skew at most 0.6 ns over every ``clk`` sink, SRAM clock pins included.
+The first synthesis fixes the outline (flow/outline.py). The 54,032 cells take 795,978 um2, and scan flip-flops add 109,256 um2, so 905,234 um2 of cells need 1,810,468 um2 of free core at 50%. The nine SRAMs take 767,735 um2, or 979,937 um2 with their halos. A 3:2 die of 2058.3 x 1372.2 um with the core 4.8 um and 3.78 um inside it gives 2,795,533 um2 of core, 1,815,597 um2 of it free, and 49.86% utilization. The channels between facing SRAMs are 135 um, and the matrix store and the intermediate pair share no height, so the spine is 521 um beside the matrix store.
+
+The requantizer region (848 x 424 um) holds ``requant`` and ``regs``, the two units that grow in the final revision, at 45% of its rows. All four units of the plan's region would need 432,571 um2 with scan, about 90% of the band between ``u_inter1`` and ``u_err_wb``, so ``dequant`` and the weighting tables are placed freely. The region and its blockage steer global placement and are released before legalization.
+
+Pins: VLD stream and AHB-Lite on the west, VLC stream on the east, DRAM links on the north, clocks, resets, test and scan on the south. Signals route on Metal2 to Metal5. Metal1 carries only cell pins and followpins, because the router ran wires of up to 1.1 mm on Metal1 through the halos, whose slew broke the limit. The grid uses Metal1 followpins, 1.0 um Metal5 horizontal straps in the core and 1.8 um straps every 20 um over every SRAM, and 5 um TopMetal1 vertical straps, 100 um apart for each net, which carry the block's supply pins over the full height. TopMetal2 belongs to the chip. The static IR drop is computed with the block fed only where the chip's TopMetal2 straps, assumed horizontal and 100 um apart, cross the TopMetal1 pins. The clock root is at the south edge; insertion delay is at most 2.7 ns and skew at most 0.6 ns over every ``clk`` sink, SRAM clock pins included.
 
 Final revision
 --------------
