@@ -1,4 +1,4 @@
-include = "signoff/humpback_tr.limits.toml"
+include = ["signoff/humpback_tr.limits.toml", "signoff/humpback_tr.power.toml"]
 design = "design.json"
 
 # the tester drives both clocks from one source in scan shift, while in func the SDC bounds the
