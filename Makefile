@@ -41,6 +41,7 @@ EQUIV_NETLIST = $(or $(PLACED_NETLIST),$(SYNTH_NETLIST))
 EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 
 include tools/tools.mk
+include tools/checks.mk
 
 # model
 model:
@@ -90,8 +91,60 @@ check-function:
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff/early
 
+# the own checks run even when sign-off fails, so that one run shows both. The sign-off line
+# stays apart from the one that calls make, or 'make -n signoff' would start a sign-off run.
 signoff: synth layout
-	signoff run $(SIGNOFF_CONFIG)
+	@mkdir -p build/checks
+	signoff run $(SIGNOFF_CONFIG); echo $$? > build/checks/signoff_status
+	$(MAKE) --no-print-directory own-checks
+	@exit $$(cat build/checks/signoff_status)
+
+# own checks of the final layout, for what sign-off does not measure
+FINAL_NETLIST = $(LAYOUT_RESULTS)/6_final.v
+FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
+SCAN_CHAINS = $(LAYOUT_RESULTS)/scan_chains.tsv
+SIGNOFF_OUT ?= build/signoff/humpback_tr
+CLOCK_TREE_CORNERS = slow typ fast
+
+own-checks:
+	@failed=""; for check in scan-shift clock-tree xcheck floorplan-final; do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; echo "own checks PASS"
+
+own-checks-selftest: scan-shift-selftest clock-tree-selftest xcheck-selftest layout-check-selftest
+
+floorplan-final: $(FINAL_DEF) $(SCAN_CHAINS)
+	python3 scripts/check_floorplan.py $(patsubst $(PLACED_DEF),$(FINAL_DEF),$(LAYOUT_CHECK_ARGS))
+
+# one session a corner, since several corners in one session mix their clock latencies
+clock_tree_run = CLOCK_TREE_CORNER=$(1) CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_TREE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+  CLOCK_TREE_ROW=$(2)/$(1).row openroad -no_init -exit scripts/clock_tree.tcl > $(2)/$(1).log 2>&1
+
+clock-tree: $(FINAL_DEF)
+	rm -rf build/checks/clock_tree
+	mkdir -p build/checks/clock_tree
+	@status=0; \
+	for corner in $(CLOCK_TREE_CORNERS); do \
+	  $(call clock_tree_run,$$corner,build/checks/clock_tree) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	{ printf '%-6s %6s %5s %9s %9s %9s  %-15s %s\n' corner flops srams min_ns max_ns skew_ns parasitics verdict; \
+	  for corner in $(CLOCK_TREE_CORNERS); do \
+	    cat build/checks/clock_tree/$$corner.row 2>/dev/null || { \
+	      echo "$$corner did not finish: $$(grep -E 'FAIL|Error' build/checks/clock_tree/$$corner.log | head -1)"; status=1; }; \
+	  done; echo "limits: insertion 2.7 ns, skew 0.6 ns over every clk sink"; } > build/checks/clock_tree.txt; \
+	cat build/checks/clock_tree.txt; exit $$status
+
+# a register clocked straight from the port must fail the skew limit
+clock-tree-selftest: $(FINAL_DEF) $(SCAN_CHAINS)
+	rm -rf build/checks/clock_tree_selftest
+	mkdir -p build/checks/clock_tree_selftest
+	@register=$$(awk -F'\t' '$$1 == 0 && $$4 == "clk" { print $$3; exit }' $(SCAN_CHAINS)); \
+	CLOCK_TREE_BYPASS="$$register" $(call clock_tree_run,typ,build/checks/clock_tree_selftest); \
+	if [ $$? -ne 0 ] && grep -q 'FAIL$$' build/checks/clock_tree_selftest/typ.row; then \
+	  echo "ok    $$register on the port: $$(cat build/checks/clock_tree_selftest/typ.row)"; echo "clock tree selftest: PASS"; \
+	else echo "WRONG $$register on the port passed or did not run"; echo "clock tree selftest: FAIL"; exit 1; fi
 
 # continuous integration: every step runs, and the summary counts them
 CI_STEPS = check-function synth $(if $(PLACED_DEF),place) eqcheck early $(if $(PLACED_DEF),floorplan-check)
@@ -114,3 +167,4 @@ clean:
 FORCE:
 
 .PHONY: all model synth sim sim-runs eqcheck check-function early signoff ci clean FORCE
+.PHONY: own-checks own-checks-selftest floorplan-final clock-tree clock-tree-selftest

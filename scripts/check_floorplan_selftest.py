@@ -88,6 +88,16 @@ def top_layer_raised(text):
     return substitute(text, r"^(\s*export\s+MAX_ROUTING_LAYER\s*=\s*)Metal5", r"\g<1>TopMetal1")
 
 
+def die_taller(text):
+    return substitute(text, r"^(DIEAREA\s*\(\s*-?\d+\s+-?\d+\s*\)\s*\(\s*-?\d+\s+)(\d+)",
+                      lambda match: match.group(1) + str(int(match.group(2)) * 11 // 10))
+
+
+def outline_taller(text):
+    return substitute(text, r"^(\s*export\s+DIE_AREA\s*=\s*\S+\s+\S+\s+\S+\s+)([\d.]+)",
+                      lambda match: match.group(1) + f"{float(match.group(2)) * 1.1:.3f}")
+
+
 def run_check(def_file, chains, configs, lefs):
     command = [sys.executable, CHECK, "--def", def_file, "--chains", chains,
                "--config", *configs, "--lef", *lefs]
@@ -107,25 +117,27 @@ def main():
     def_text = open(args.def_file).read()
     chains_text = open(args.chains).read()
     config_text = open(args.config[0]).read()
+    outline_text = open(args.config[-1]).read()
 
     cases = [
-        ("good inputs", None, None, None, True),
-        ("a VLD pin on the south edge", pin_to_south, None, None, False),
-        ("the matrix SRAM turned to R180", matrix_rotated, None, None, False),
-        ("two SRAMs on top of each other", srams_overlapping, None, None, False),
-        ("a cell inside a halo", cell_in_halo, None, None, False),
-        ("no standard cells", cells_removed, None, None, False),
-        ("forty flip-flops moved from chain 0 to 1", None, chains_unbalanced, None, False),
-        ("a flip-flop left out of the chains", None, flop_left_out, None, False),
-        ("chain 0 ending on a synchronizer", None, chain_ends_on_synchronizer, None, False),
-        ("scan_in[3] cut from its chain", scan_input_cut, None, None, False),
-        ("routing up to TopMetal1", None, None, top_layer_raised, False),
-        ("no DEF", "missing", None, None, False),
+        ("good inputs", None, None, None, True, None),
+        ("a VLD pin on the south edge", pin_to_south, None, None, False, None),
+        ("the matrix SRAM turned to R180", matrix_rotated, None, None, False, None),
+        ("two SRAMs on top of each other", srams_overlapping, None, None, False, None),
+        ("a cell inside a halo", cell_in_halo, None, None, False, None),
+        ("no standard cells", cells_removed, None, None, False, None),
+        ("forty flip-flops moved from chain 0 to 1", None, chains_unbalanced, None, False, None),
+        ("a flip-flop left out of the chains", None, flop_left_out, None, False, None),
+        ("chain 0 ending on a synchronizer", None, chain_ends_on_synchronizer, None, False, None),
+        ("scan_in[3] cut from its chain", scan_input_cut, None, None, False, None),
+        ("routing up to TopMetal1", None, None, top_layer_raised, False, None),
+        ("a die 10 % taller than 3:2", die_taller, None, None, False, outline_taller),
+        ("no DEF", "missing", None, None, False, None),
     ]
 
     failures = 0
     with tempfile.TemporaryDirectory(prefix="check_floorplan_") as folder:
-        for name, def_change, chain_change, config_change, should_pass in cases:
+        for name, def_change, chain_change, config_change, should_pass, outline_change in cases:
             def_file = os.path.join(folder, "placed.def")
             chains = os.path.join(folder, "chains.tsv")
             config = os.path.join(folder, "config.mk")
@@ -136,8 +148,10 @@ def main():
                 open(def_file, "w").write(def_change(def_text) if def_change else def_text)
             open(chains, "w").write(chain_change(chains_text) if chain_change else chains_text)
             open(config, "w").write(config_change(config_text) if config_change else config_text)
+            outline = os.path.join(folder, "outline.mk")
+            open(outline, "w").write(outline_change(outline_text) if outline_change else outline_text)
 
-            code, last = run_check(def_file, chains, [config, *args.config[1:]], args.lef)
+            code, last = run_check(def_file, chains, [config, *args.config[1:-1], outline], args.lef)
             passed = code == 0
             verdict = "ok" if passed == should_pass else "WRONG"
             failures += passed != should_pass
