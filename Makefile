@@ -95,7 +95,7 @@ early: $(EARLY_INPUT)
 # stays apart from the one that calls make, or 'make -n signoff' would start a sign-off run.
 signoff: synth layout
 	@mkdir -p build/checks
-	signoff run $(SIGNOFF_CONFIG); echo $$? > build/checks/signoff_status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); echo $$? > build/checks/signoff_status
 	$(MAKE) --no-print-directory own-checks
 	@exit $$(cat build/checks/signoff_status)
 
@@ -107,7 +107,7 @@ SIGNOFF_OUT ?= build/signoff/humpback_tr
 CLOCK_TREE_CORNERS = slow typ fast
 
 own-checks:
-	@failed=""; for check in scan-shift clock-tree xcheck floorplan-final; do \
+	@failed=""; for check in scan-shift clock-tree xcheck floorplan-final power-sources-check; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; echo "own checks PASS"
@@ -116,6 +116,15 @@ own-checks-selftest: scan-shift-selftest clock-tree-selftest xcheck-selftest lay
 
 floorplan-final: $(FINAL_DEF) $(SCAN_CHAINS)
 	python3 scripts/check_floorplan.py $(patsubst $(PLACED_DEF),$(FINAL_DEF),$(LAYOUT_CHECK_ARGS))
+
+# the committed feed points must be those of the final layout's supply straps
+power-sources:
+	python3 scripts/power_sources.py --def $(FINAL_DEF) --out signoff/humpback_tr.power.toml
+
+power-sources-check: $(FINAL_DEF)
+	@mkdir -p build/checks
+	python3 scripts/power_sources.py --def $(FINAL_DEF) --out build/checks/power.toml
+	diff -q build/checks/power.toml signoff/humpback_tr.power.toml
 
 # one session a corner, since several corners in one session mix their clock latencies
 clock_tree_run = CLOCK_TREE_CORNER=$(1) CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_TREE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
@@ -166,5 +175,5 @@ clean:
 
 FORCE:
 
-.PHONY: all model synth sim sim-runs eqcheck check-function early signoff ci clean FORCE
+.PHONY: all model synth sim sim-runs eqcheck check-function early signoff ci clean power-sources power-sources-check FORCE
 .PHONY: own-checks own-checks-selftest floorplan-final clock-tree clock-tree-selftest
