@@ -16,7 +16,7 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: layout-outline layout-floorplan layout-place layout-cts layout-grt layout-route layout-final
-.PHONY: layout-picture layout-timing layout-check layout-check-selftest place floorplan-check layout
+.PHONY: layout-picture readme-picture layout-timing layout-check layout-check-selftest place floorplan-check layout
 
 # what the rest of the build reads: the placed design, and the final one for sign-off
 PLACED_DEF = $(LAYOUT_RESULTS)/3_5_place_dp.def
@@ -71,9 +71,10 @@ LAYOUT_STAGE ?= 3_5_place_dp
 LAYOUT_STAGE_SDC ?= 3_place
 LAYOUT_PICTURE ?= $(LAYOUT_RESULTS)/$(LAYOUT_STAGE).png
 LAYOUT_PICTURE_WIDTH ?= 600
+LAYOUT_PICTURE_WIRES ?= 0
 layout-picture:
 	LAYOUT_DEF=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).def LAYOUT_PICTURE=$(abspath $(LAYOUT_PICTURE)) \
-	LAYOUT_PICTURE_WIDTH=$(LAYOUT_PICTURE_WIDTH) \
+	LAYOUT_PICTURE_WIDTH=$(LAYOUT_PICTURE_WIDTH) LAYOUT_PICTURE_WIRES=$(LAYOUT_PICTURE_WIRES) \
 	LAYOUT_LEFS="$(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_SRAMS)" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
@@ -89,3 +90,8 @@ layout-check-selftest:
 layout-timing:
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=$(LAYOUT_STAGE)_timing \
 	  LAYOUT_STAGE=$(LAYOUT_STAGE) LAYOUT_STAGE_SDC=$(LAYOUT_STAGE_SDC) $(if $(LAYOUT_CONGESTION),LAYOUT_CONGESTION=1)
+
+# the README's picture of the routed block
+readme-picture:
+	$(MAKE) --no-print-directory layout-picture LAYOUT_STAGE=6_final LAYOUT_PICTURE=doc/layout.png \
+	  LAYOUT_PICTURE_WIDTH=480 LAYOUT_PICTURE_WIRES=1
