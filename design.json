@@ -72,7 +72,8 @@
       "+test=stalls +seed=2",
       "+test=resets",
       "+test=resets +seed=2",
-      "+test=registers"
+      "+test=registers",
+      "+test=fence"
     ]
   },
   "spec": "doc/plan.rst",

@@ -402,8 +402,33 @@ def extreme():
     return case
 
 
+def fence():
+    case = Case("fence", 707)
+    positions = [(0, 0), (1, 0), (2, 0)]
+    frames = [0, 1]
+
+    # odd pictures move every picture start to the other macroblock parity, and each
+    # P picture begins where the previous picture ended
+    for picture in range(6):
+        order = positions if picture % 2 == 0 else positions[::-1]
+        for number, (x, y) in enumerate(order):
+            scale = int(case.rng.integers(2, 8))
+            fields = dict(program=0, picture_start=int(number == 0), scale=scale,
+                          new_scale=scale + int(case.rng.integers(1, 4)), mb_x=x, mb_y=y,
+                          write_frame=frames[picture % 2])
+            if picture == 0:
+                fields.update(picture_type=hm.PICTURE_I, intra=1)
+                case.macroblock([case.intra_levels(0, 0.6) for _ in range(6)], **fields)
+                continue
+            fields.update(picture_type=hm.PICTURE_P, read_frame=frames[1 - picture % 2],
+                          mv_x=int(case.rng.choice([-1, 0, 1])),
+                          mv_y=int(case.rng.choice([0, 1])))
+            case.macroblock([case.inter_levels(0.6) for _ in range(6)], **fields)
+    return case
+
+
 CASES = {"workload": workload, "intra": intra, "gop": gop, "matrices": matrices,
-         "extreme": extreme, "interpolated": interpolated}
+         "extreme": extreme, "interpolated": interpolated, "fence": fence}
 
 
 def main(names):
