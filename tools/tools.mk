@@ -35,9 +35,9 @@ build/eqcheck/pass: build/stamps/eqcheck.sha1
 	grep -o 'Verdict: .*' $(EQUIV_DIR)/run.log
 	touch $@
 
-# one four-state run of the testbench
-sim-four-state: build/sim/files.f
-	python3 scripts/run_bench.py --logs build/sim/four_state --run $(FOUR_STATE_RUN) \
+# every run of the testbench, in four states
+sim-runs: build/sim/files.f
+	python3 scripts/run_bench.py --logs build/sim/runs \
 	  --command "poppy sim -f build/sim/files.f --timescale 1ns/1ps --top $(BENCH_TOP) --seed 1 --threads 4"
 
-.PHONY: sim-four-state
+.PHONY: sim-runs
