@@ -59,27 +59,13 @@ SIM_MODELS = $(wildcard tb/models/*.v) \
   $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v) \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-FOUR_STATE_RUN ?= test=resets
 
 build/sim/files.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' +define+FUNCTIONAL $(addprefix +incdir+,$(BENCH_INC)) $(RTL) $(SIM_MODELS) $(BENCH) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-build/stamps/verilator.sha1: build/sim/files.f FORCE
-	$(call content_stamp,$(shell verilator --version),build/sim/files.f $(RTL) $(SIM_MODELS) $(BENCH) $(wildcard $(addsuffix /*.svh,$(BENCH_INC))))
-
-build/sim/verilator/$(BENCH_TOP): build/stamps/verilator.sha1
-	rm -rf build/sim/verilator
-	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
-	  -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module $(BENCH_TOP) \
-	  --Mdir build/sim/verilator -o $(BENCH_TOP) -f build/sim/files.f > build/sim/verilator.log 2>&1 \
-	  || { tail -20 build/sim/verilator.log; exit 1; }
-
-sim: sim-runs sim-four-state
-
-sim-runs: build/sim/verilator/$(BENCH_TOP)
-	python3 scripts/run_bench.py --command build/sim/verilator/$(BENCH_TOP) --logs build/sim/runs
+sim: sim-runs
 
 # equivalence
 eqcheck: build/eqcheck/pass
