@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding below was worked through a concrete case and holds. The plan was fixed for each, and the specification (doc/plan.rst) carries the fix. A second set of cases, found later by reading the plan and the requirements, follows in the same form (S1 to S5).
+The architecture plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding below was worked through a concrete case and holds. The plan was fixed for each, and the specification (Humpback-tr specification) carries the fix. A second set of cases, found later by reading the plan and the requirements, follows in the same form (S1 to S5).
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +21,7 @@ The architecture plan was reviewed before design work by reviewers who had no pa
      - Waiting for the whole predicted error block misses the 8-cycle latency: the last sub-tile's writes, the first read and its capture take about six cycles, and an exact division needs at least two more.
      - serious
      - The vertical pass ends at the bottom-right sub-tile, first reached at scan index 39, with a written flag per sub-tile. The requantizer starts after the vertical pass's last read of the shared port. The pipeline table in the specification gives 6 cycles (9 in the final revision).
-     - Assertions in ``tile_seq`` (last product 4 cycles after the last read) and ``requant`` (first level within 10 cycles of that read), on every inter block of every bench run.
+     - Assertions in ``tile_seq`` (last product 4 cycles after the last read, every inter block) and ``requant`` (first level 10 cycles after that read, on every inter block that the requantizer is waiting for), in every bench run.
    * - R3
      - The vertical pass multiplies 16-bit intermediates, so 12-bit multipliers do not serve. With 14 fraction bits, an identity coefficient times an error of 128 overflows a 22-bit accumulator if no product bits are dropped, and never-written reference frames hold arbitrary 16-bit values.
      - serious
@@ -85,5 +85,5 @@ The architecture plan was reviewed before design work by reviewers who had no pa
    * - S5
      - After ``rst_n`` in mid-block, the VLD and VLC ends of the streams stay out of step with the engine, because the stream has no start marker.
      - serious
-     - The chip resets the VLD and VLC ends of both streams together with ``rst_n``; each restarts at an item boundary (doc/integration.rst).
+     - The chip resets the VLD and VLC ends of both streams together with ``rst_n``; each restarts at an item boundary (Integration notes, Resets).
      - Bench run ``resets``: ``rst_n`` in mid-traffic, then the streams restart.

@@ -1,7 +1,7 @@
 Humpback-tr interface
 =====================
 
-This document gives what is seen at the ports and registers of ``humpback_tr``. The design and its number formats are in the plan (doc/plan.rst).
+This document gives what is seen at the ports and registers of ``humpback_tr``. The design and its number formats are in the Humpback-tr specification.
 
 Ports
 -----

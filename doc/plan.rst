@@ -3,7 +3,7 @@ Humpback-tr specification
 
 Humpback-tr is one transrater engine of the headend rate-shaper ASIC. It requantizes the DCT levels of two interleaved SD MPEG-2 programs (720x480, 4:2:0, 30 frames/s) to the quantiser scales that the chip's rate controller puts into each macroblock header, and it compensates the drift that requantization causes without leaving the coefficient domain. For every block of every reference picture it keeps a 10-bit error block in DRAM, and for every inter block it predicts the error that the decoder will see from the up to four reference error blocks that the motion vector's window overlaps. It is a flat hard block in IHP SG13G2 at 118 MHz.
 
-The ports, beat formats and registers are in doc/interface.rst. This document gives the function, number formats, schedules, clocks, floorplan and the main sizes and margins.
+The ports, beat formats and registers are in the Humpback-tr interface document. This document gives the function, number formats, schedules, clocks, floorplan and the main sizes and margins.
 
 Throughput
 ----------
@@ -279,7 +279,7 @@ A transfer crosses as a request toggle with its address, direction and write dat
 * The ``clk`` half performs a request only while its copy of ``hclk_alive`` is 1 and the synchronized request toggle differs from its acknowledge toggle. While the copy is 0 it holds its acknowledge toggle at 0 and drops an unperformed request; an access already performed stays.
 * Neither reset changes a register or SRAM pin of the other domain.
 
-``rst_n`` must stay low for at least 16 ``clk`` cycles and 8 ``hclk`` cycles (135.6 ns at the functional periods), so that the ``hclk`` half sees the reset and clears its toggle before the ``clk`` half leaves reset. ``hresetn`` must stay low for at least 8 ``hclk`` cycles. While ``hresetn`` is low the ``clk`` domain runs on. ``rst_n`` resets the whole ``clk`` domain: every queue, slot, table, register and outstanding DRAM request is dropped, and the chip resets the memory controller's port and the VLD and VLC ends of both streams with it (doc/integration.rst).
+``rst_n`` must stay low for at least 16 ``clk`` cycles and 8 ``hclk`` cycles (135.6 ns at the functional periods), so that the ``hclk`` half sees the reset and clears its toggle before the ``clk`` half leaves reset. ``hresetn`` must stay low for at least 8 ``hclk`` cycles. While ``hresetn`` is low the ``clk`` domain runs on. ``rst_n`` resets the whole ``clk`` domain: every queue, slot, table, register and outstanding DRAM request is dropped, and the chip resets the memory controller's port and the VLD and VLC ends of both streams with it (Integration notes, Resets).
 
 Modes and scan
 --------------

@@ -13,3 +13,5 @@ g01,global route,0.96,0.00,0.10,355,,
 g02,final,0.86,0.00,0.06,23,0,984786
 g03,final,0.82,0.00,0.06,8,0,977054
 f05,sign-off,0.70,0.00,0.04,,0,977054
+signoff-1,sign-off,0.70,0.00,0.04,,0,977054
+signoff-2,sign-off,0.70,0.00,0.04,,0,977054

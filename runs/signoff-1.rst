@@ -18,6 +18,6 @@ The first whole ``signoff run signoff/humpback_tr.toml`` read the layout of flow
 
 The structure items are the lockup latch of chain 7, the fixed beat counts of the two DRAM request links and HTRANS bit 0. Each is what the design means to have, and each is now listed under ``[[allow]]`` with its reason. The record check failed because runs/signoff.csv did not exist yet.
 
-The mutant survivors in the draw over all modules were: the reset synchronizer's test-mode bypass (no run drove ``test_mode``), the clock gate's test enable inverted, one bit of the error saturation compare (510 and 511, 512 and 513 fall on the same side of 511), the picture-start bit of the fetch queue's second entry, and a written flag set on another sub-tile's last write. In the control draw, a drain flag without reset and the idle flag ignoring outstanding reads survived, but that draw passed at 90%. The bench was extended for them before the next run (runs/signoff-2.rst).
+The mutant survivors in the draw over all modules were: the reset synchronizer's test-mode bypass (no run drove ``test_mode``), the clock gate's test enable inverted, one bit of the error saturation compare (510 and 511, 512 and 513 fall on the same side of 511), the picture-start bit of the fetch queue's second entry, and a written flag set on another sub-tile's last write. In the control draw, a drain flag without reset and the idle flag ignoring outstanding reads survived, but that draw passed at 90%. The bench was extended for them before the next run (sign-off run 2).
 
 A second run of power and IR drop alone, with the block fed only at the crossings with the chip's TopMetal2 straps at a 100 um pitch (280 points a net), gave 76.5 mW on the workload and an IR drop of 0.074% (0.888 mV).
