@@ -69,3 +69,25 @@ xcheck-selftest: $(FINAL_NETLIST)
 	if [ $$failures -eq 0 ]; then echo "xcheck selftest: PASS"; else echo "xcheck selftest: FAIL"; exit 1; fi
 
 .PHONY: scan-shift scan-shift-selftest xcheck xcheck-selftest
+
+# unit benches, each judged by the exit status and a closing PASS line
+UNIT_BENCHES = fetch crossing quant_chain stream err_writeback
+
+unit: build/unit/tile_data/done
+	@mkdir -p build/unit
+	@failed=""; for bench in $(UNIT_BENCHES) tile_unit; do \
+	  extra=""; if [ $$bench = tile_unit ]; then extra="+data=build/unit/tile_data"; fi; \
+	  top=$${bench%_unit}_tb; if [ $$bench = tile_unit ]; then top=tile_unit_tb; fi; \
+	  poppy sim -f tests/unit/$$bench.f --top $$top --seed 1 $$extra > build/unit/$$bench.log 2>&1; \
+	  status=$$?; last=$$(tail -1 build/unit/$$bench.log); \
+	  if [ $$status -eq 0 ] && echo "$$last" | grep -q PASS; then echo "PASS  $$bench"; \
+	  else echo "FAIL  $$bench: $$last"; failed="$$failed $$bench"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then exit 1; fi
+
+build/unit/tile_data/done: tests/unit/tile_unit_gen.py model/humpback_model.py
+	rm -rf build/unit/tile_data
+	python3 tests/unit/tile_unit_gen.py build/unit/tile_data --seed 1 --model model/humpback_model.py
+	touch $@
+
+.PHONY: unit
