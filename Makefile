@@ -142,7 +142,7 @@ clock-tree-selftest: $(FINAL_DEF) $(SCAN_CHAINS)
 	else echo "WRONG $$register on the port passed or did not run"; echo "clock tree selftest: FAIL"; exit 1; fi
 
 # continuous integration: every step runs, and the summary counts them
-CI_STEPS = check-function synth $(if $(PLACED_DEF),place) eqcheck early $(if $(PLACED_DEF),floorplan-check)
+CI_STEPS = model unit check-function synth $(if $(PLACED_DEF),place) eqcheck early $(if $(PLACED_DEF),floorplan-check)
 
 ci:
 	@mkdir -p build/ci
