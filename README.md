@@ -42,9 +42,9 @@ The project needs the installed tools named in tools/README.rst, which also says
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: lock, design and bench with mutants in sign-off, synthesis, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF and the floorplan check |
+| `make ci` | the test command: the model's tests and the unit benches, lock, design, bench, coverage and mutants in sign-off, synthesis, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF and the floorplan check |
 | `make model` | the reference model's tests |
-| `make sim` | every bench run in the simulator, and one four-state run |
+| `make sim`, `make unit` | every bench run in the four-state simulator; the unit benches |
 | `make synth`, `make place`, `make layout` | synthesis, the flow to placement, the flow to GDS |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the project's own checks |
 
