@@ -297,3 +297,51 @@ Outcomes where requests meet
      - ERROR, nothing written, because the slave learns of the release only after the synchronizers; transfers that start 8 or more ``hclk`` cycles after ``rst_n`` rises complete normally
    * - read of the first picture's blocks and the previous reference picture's writes
      - the first inter or copied block of each picture reads nothing until every earlier block's write is acknowledged
+
+Final revision
+--------------
+
+The final revision has the ports, streams and DRAM links of the base revision. Its registers differ in two ways: OFFSET is gone, so 0x008 gets an ERROR response like any address not listed, and two offset tables take a window of free address space.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x100 to 0x11C
+     - INTRA_OFFSETS
+     - rw
+     - 0x8888_8888
+     - offsets of intra blocks: word v at 0x100 + 4 v holds row v, column u in bits 4 u + 3 to 4 u, in sixteenths of the new step
+   * - 0x120 to 0x13C
+     - INTER_OFFSETS
+     - rw
+     - 0x8888_8888
+     - offsets of non-intra blocks, laid out as INTRA_OFFSETS
+
+Entries are in raster order, as the weighting tables are, and read back as written. A table write is performed only while the engine is stopped (CTRL run 0 and STATUS idle 1); a write at any other time gets an ERROR response and leaves the table unchanged. Reads are served at any time. ``rst_n`` sets every entry to 8, and ``hresetn`` leaves the tables as they are.
+
+A requantized level of magnitude 1 at zigzag position 16 or later is sent as 0 when the three levels before it and the three after it in the block's transmission order all requantize to zero (Humpback-tr specification, Final revision). The rest of the output stream is as in the base revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - offset table write while the engine runs
+     - ERROR, table unchanged
+   * - offset table read while the engine runs
+     - served, reads the table as written
+   * - ``hresetn`` between two writes of one table
+     - the writes already performed stay; the table keeps no record of a partial rewrite, so software repeats the rewrite
+   * - offset table access in the first cycle after ``rst_n`` ends
+     - ERROR, nothing written, as for every register; from the 8th ``hclk`` cycle after ``rst_n`` rises the access completes
+   * - offset table access in the first cycle after ``hresetn`` ends
+     - completed normally, after wait states
+   * - weighting-matrix beat directly behind a block whose last levels are held by the look-ahead
+     - held until the block's last level has been requantized and has left the look-ahead, then applied
+   * - AHB-Lite access to 0x008
+     - ERROR, nothing written

@@ -314,7 +314,7 @@ The outline is a 3:2 rectangle, fixed at RTL freeze for 50% utilization of the b
    * - east
      - ``u_ref_bank1`` (R0) over ``u_ref_bank3`` (MX), channel E1; ``u_inter0`` (R0) over ``u_inter1`` (MX), channel E2; ``u_err_wb`` (MX) at the south-east corner
 
-The spine between the columns holds the tile at mid height beside E2, the fetch scheduler at its north end under the DRAM pins, and the clock and scan pins at its south end. The requantizer region between ``u_inter1`` and ``u_err_wb`` holds ``dequant``, ``requant``, ``regs`` and the weighting tables, with the VLC pins beside it; in the base revision a partial placement blockage holds it near 45% so that the final revision's growth fits at no more than 65%.
+The spine between the columns holds the tile at mid height beside E2, the fetch scheduler at its north end under the DRAM pins, and the clock and scan pins at its south end. The requantizer region between ``u_inter1`` and ``u_err_wb`` holds ``dequant``, ``requant``, ``regs`` and the weighting tables, with the VLC pins beside it; in the base revision a partial placement blockage holds it near 45%, and the final revision widens it (Final revision, Floorplan).
 
 The first synthesis fixes the outline (flow/outline.py). The 54,032 cells take 795,978 um2, and scan flip-flops add 109,256 um2, so 905,234 um2 of cells need 1,810,468 um2 of free core at 50%. The nine SRAMs take 767,735 um2, or 979,937 um2 with their halos. A 3:2 die of 2058.3 x 1372.2 um with the core 4.8 um and 3.78 um inside it gives 2,795,533 um2 of core, 1,815,597 um2 of it free, and 49.86% utilization. The channels between facing SRAMs are 135 um, and the matrix store and the intermediate pair share no height, so the spine is 521 um beside the matrix store.
 
@@ -325,4 +325,37 @@ Pins: VLD stream and AHB-Lite on the west, VLC stream on the east, DRAM links on
 Final revision
 --------------
 
-The final revision replaces the two offsets by a table of 64 4-bit offsets for intra and one for inter blocks, written over AHB-Lite, and zeroes a level of magnitude 1 at scan index 16 or later whose three neighbours on each side in the block's own transmission order all requantize to zero; the discarded value goes into the error block. For alternate-scan blocks, position and neighbours are counted in the alternate scan, as the levels arrive, because a zigzag reading would need 28 levels of reorder storage in a frozen outline. It lands in the same outline, pin positions and macro placement, and its first level leaves within 11 cycles of the last product.
+The final revision changes only the requantizer and the registers. It lands in the base revision's outline, with the same pin positions and SRAM places, and it meets every target of the base revision, with a latency limit of 11 cycles in place of 8.
+
+Offset tables
+~~~~~~~~~~~~~
+
+Two tables of 64 4-bit offsets, one for intra and one for non-intra blocks, replace the two offsets of OFFSET. The requantizer takes the offset o of each coefficient from the table of the block's kind at the coefficient's raster position (v, u), whatever the scan, and uses it in the rounding of the base revision unchanged. The tables lie in the ``clk`` domain, reset to 8 in every entry with ``rst_n`` (the base revision's OFFSET reset), and are not touched by ``hresetn``.
+
+A table is 256 bits, so software rewrites it in eight AHB-Lite writes of about 14 ``clk`` cycles each through the crossing. A block requantized between two of them would take old entries at some positions and new ones at others, and an ``hresetn`` between them would leave a half-new table. Table writes are therefore performed only while the engine is stopped, as the shift-matrix store's are, and any other write gets an ERROR response and leaves the table unchanged. Reads are served at any time. The register map is in the Humpback-tr interface document.
+
+Isolated levels
+~~~~~~~~~~~~~~~
+
+After rounding and the 2,047 limit, a level L of magnitude 1 is zeroed when the coefficient's zigzag position is 16 or later and the three levels before it and the three after it in the block's transmission order all requantize to zero. The rule reads:
+
+* The position test uses the zigzag position of the coefficient's raster position (v, u) in both scans. In an alternate-scan block, index 20 is raster (0, 3), zigzag position 6, so a lone level there is kept, while index 13 is raster (4, 0), zigzag position 10, and index 22 is raster (2, 1), zigzag position 8.
+* The neighbours are the levels at scan indices i - 3 to i - 1 and i + 1 to i + 3 in the order in which the block's levels arrive, which is zigzag order only in a zigzag-scanned block. The requirement budgets three extra cycles for a three-level look-ahead, and neighbours in zigzag order would arrive up to 28 levels apart in an alternate-scan block.
+* A neighbour counts as zero when its own level, after rounding and the limit, is zero. A neighbour that the rule itself zeroes still counts with its level before the rule, so two magnitude-1 levels two apart are both kept.
+* Neighbours past index 63 count as zero. The block's last level flushes the look-ahead: index 63 leaves without waiting for the next block, a weighting-matrix beat or a picture fence.
+* An intra block's DC level (index 0) is never zeroed and counts as a neighbour with its own value.
+
+The zeroed level leaves as 0, and everything after the rule sees it as 0: the new reconstruction F', its mismatch control (the sum runs over the levels after zeroing), the exception for a non-intra block whose 64 new levels are all zero, and the error G - F'. The discarded value therefore enters the error block, saturated to 10 bits as every error is. The saturation loses part of it when |G - F'| exceeds 511. This happens only for large steps at late positions. In an intra block at new scale 112 with weight 83 at (7, 7), D = 9,296, and G = 800 there rounds to L = 1, whose reconstruction is 581 and whose error 219 is in range. Zeroed, the level leaves F' at 0, or 1 after mismatch control, so the error 800 - F' saturates to 511 and 288 or 289 of it is lost.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The levels pass through a three-level look-ahead after the level register. A level leaves when the three behind it have been rounded, or at once when its block ends sooner, so every level leaves three cycles later than in the base revision and the first level of an inter block leaves 9 cycles after the last product, against the limit of 11. The testbench asserts that limit on every inter block when the output has room. Throughput is unchanged, because the look-ahead moves one level a cycle like the rest of the requantizer.
+
+Floorplan
+~~~~~~~~~
+
+Die, core, rows, pins, power grid and SRAM places are those of the base revision, fixed at RTL freeze. The outline derivation printed at freeze is kept with the layout scripts as generated data, and both revisions read it, so that the final netlist's larger area does not move the die, an SRAM or a pin. The final layout starts from the base revision's routed database: its outline, rows, pins, grid and SRAM places are taken from it, its standard cells are removed, and the final netlist is placed and routed in it.
+
+Only the requantizer region follows the netlist. Its rows are 384 um high between the channels, so the base region of 848 x 424 um at 45% holds 146,500 um2 of cells, and the final revision's growth of about 72,000 um2 would fill it to 67%, above the placement density of 60%. The final region keeps its east edge and height and grows westward until its cells fill at most 60% of its rows (about 950 um wide). No blockage holds its density down, since nothing is left to reserve room for.
+
