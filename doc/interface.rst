@@ -295,6 +295,8 @@ Outcomes where requests meet
      - completed normally, after wait states
    * - AHB-Lite transfer in the first cycle after ``rst_n`` ends
      - ERROR, nothing written, because the slave learns of the release only after the synchronizers; transfers that start 8 or more ``hclk`` cycles after ``rst_n`` rises complete normally
+   * - AHB-Lite transfer that starts 2 to 7 ``hclk`` cycles after ``rst_n`` ends
+     - either ERROR with nothing written or normal completion, depending on the phase of the two clocks
    * - read of the first picture's blocks and the previous reference picture's writes
      - the first inter or copied block of each picture reads nothing until every earlier block's write is acknowledged
 
@@ -322,7 +324,7 @@ The final revision has the ports, streams and DRAM links of the base revision. I
      - 0x8888_8888
      - offsets of non-intra blocks, laid out as INTRA_OFFSETS
 
-Entries are in raster order, as the weighting tables are, and read back as written. A table write is performed only while the engine is stopped (CTRL run 0 and STATUS idle 1); a write at any other time gets an ERROR response and leaves the table unchanged. Reads are served at any time. ``rst_n`` sets every entry to 8, and ``hresetn`` leaves the tables as they are.
+Entries are in raster order, as the weighting tables are, and read back as written. Entry (0, 0) of INTRA_OFFSETS has no effect, because an intra block's DC level passes unchanged. A table write is performed only while the engine is stopped (CTRL run 0 and STATUS idle 1); a write at any other time gets an ERROR response and leaves the table unchanged. Reads are served whatever the engine's state, like every register read. ``rst_n`` sets every entry to 8, and ``hresetn`` leaves the tables as they are.
 
 A requantized level of magnitude 1 at zigzag position 16 or later is sent as 0 when the three levels before it and the three after it in the block's transmission order all requantize to zero (Humpback-tr specification, Final revision). The rest of the output stream is as in the base revision.
 
@@ -338,7 +340,7 @@ A requantized level of magnitude 1 at zigzag position 16 or later is sent as 0 w
    * - ``hresetn`` between two writes of one table
      - the writes already performed stay; the table keeps no record of a partial rewrite, so software repeats the rewrite
    * - offset table access in the first cycle after ``rst_n`` ends
-     - ERROR, nothing written, as for every register; from the 8th ``hclk`` cycle after ``rst_n`` rises the access completes
+     - ERROR, nothing written, as for every register; from the 8th ``hclk`` cycle after ``rst_n`` rises the access completes, and in between either outcome can occur
    * - offset table access in the first cycle after ``hresetn`` ends
      - completed normally, after wait states
    * - weighting-matrix beat directly behind a block whose last levels are held by the look-ahead

@@ -178,7 +178,7 @@ For each coefficient in scan order ``requant`` forms G = F + ((P + 1) >>> 1) (P 
 
     |L| = floor((256 |G| + c D) / (16 D)), with c = o in intra blocks and c = o - 8 in non-intra blocks
 
-taken as 0 when the numerator is negative and limited to 2,047, with the sign of G. With o = 8 this rounds to the nearest reconstruction level. The division is exact: a restoring divider of 12 steps, three a cycle. An intra block's DC level passes unchanged and its error is 0.
+taken as 0 when the numerator is negative and limited to 2,047, with the sign of G. With o = 8 an intra level rounds to the nearest reconstruction level, and a non-intra level is truncated (c = 0), which keeps MPEG-2's dead zone below the first level. The division is exact: a restoring divider of 12 steps, three a cycle. An intra block's DC level passes unchanged and its error is 0.
 
 The new reconstruction F' follows the dequantization rules with s' and L, including saturation and mismatch control (a non-intra block whose 64 new levels are all zero reconstructs to zero). The error G - F', saturated to 10 bits, goes to the write-back buffer at the column-segment position of (v, u) when the picture writes errors.
 
@@ -215,7 +215,7 @@ Requantizer pipeline for the first level of an inter block, counted from cycle t
      - first level leaves the requantizer
      -
 
-The first requantized level therefore leaves 6 cycles after the last product, against the limit of 8. The final revision's look-ahead of three levels adds 3 cycles (9, against 11). A position of the bottom-right sub-tile is first read at t + 40, long after its written flag is set at t + 10. The testbench asserts the latency on every inter block when the output has room.
+The first requantized level therefore leaves 6 cycles after the last product, against the limit of 8. The final revision's look-ahead of three levels adds 3 cycles (9, against 11). A position of the bottom-right sub-tile is first read at t + 40, long after its written flag is set at t + 10. The requantizer asserts the latency on every inter block that it waits for (Final revision, Pipeline and latency, gives the rule).
 
 Shared memory ports
 -------------------
@@ -316,7 +316,7 @@ The outline is a 3:2 rectangle, fixed at RTL freeze for 50% utilization of the b
 
 The spine between the columns holds the tile at mid height beside E2, the fetch scheduler at its north end under the DRAM pins, and the clock and scan pins at its south end. The requantizer region between ``u_inter1`` and ``u_err_wb`` holds ``dequant``, ``requant``, ``regs`` and the weighting tables, with the VLC pins beside it; in the base revision a partial placement blockage holds it near 45%, and the final revision widens it (Final revision, Floorplan).
 
-The first synthesis fixes the outline (flow/outline.py). The 54,032 cells take 795,978 um2, and scan flip-flops add 109,256 um2, so 905,234 um2 of cells need 1,810,468 um2 of free core at 50%. The nine SRAMs take 767,735 um2, or 979,937 um2 with their halos. A 3:2 die of 2058.3 x 1372.2 um with the core 4.8 um and 3.78 um inside it gives 2,795,533 um2 of core, 1,815,597 um2 of it free, and 49.86% utilization. The channels between facing SRAMs are 135 um, and the matrix store and the intermediate pair share no height, so the spine is 521 um beside the matrix store.
+The first synthesis fixes the outline (flow/outline.py). Its 54,032 cells are 1.9 times the requirements' estimate of about 29,000, because the kit has no adder cells and the 16 multipliers alone map to about 21,700 gates. The 54,032 cells take 795,978 um2, and scan flip-flops add 109,256 um2, so 905,234 um2 of cells need 1,810,468 um2 of free core at 50%. The nine SRAMs take 767,735 um2, or 979,937 um2 with their halos. A 3:2 die of 2058.3 x 1372.2 um with the core 4.8 um and 3.78 um inside it, snapped to 4,268 sites of 0.48 um and 361 rows of 3.78 um (2048.64 x 1364.58 um), gives 2,795,533 um2 of core, 1,815,597 um2 of it free, and 49.86% utilization. The channels between facing SRAMs are 135 um, and the matrix store and the intermediate pair share no height, so the spine is 521 um beside the matrix store.
 
 The requantizer region (848 x 424 um) holds ``requant`` and ``regs``, the two units that grow in the final revision, at 45% of its rows. All four units of the plan's region would need 432,571 um2 with scan, about 90% of the band between ``u_inter1`` and ``u_err_wb``, so ``dequant`` and the weighting tables are placed freely. The region and its blockage steer global placement and are released before legalization.
 
@@ -339,23 +339,27 @@ Isolated levels
 
 After rounding and the 2,047 limit, a level L of magnitude 1 is zeroed when the coefficient's zigzag position is 16 or later and the three levels before it and the three after it in the block's transmission order all requantize to zero. The rule reads:
 
-* The position test uses the zigzag position of the coefficient's raster position (v, u) in both scans. In an alternate-scan block, index 20 is raster (0, 3), zigzag position 6, so a lone level there is kept, while index 13 is raster (4, 0), zigzag position 10, and index 22 is raster (2, 1), zigzag position 8.
+* The position test uses the zigzag position of the coefficient's raster position (v, u) in both scans. In an alternate-scan block, indices 20, 21 and 22 are raster (0, 3), (1, 3) and (0, 4), zigzag positions 6, 13 and 14, so a lone level there is kept, while indices 13 and 14 are raster (7, 0) and (7, 1), zigzag positions 35 and 36, and can be zeroed. The first alternate index that can be zeroed is 11, raster (5, 0), zigzag position 21.
 * The neighbours are the levels at scan indices i - 3 to i - 1 and i + 1 to i + 3 in the order in which the block's levels arrive, which is zigzag order only in a zigzag-scanned block. The requirement budgets three extra cycles for a three-level look-ahead, and neighbours in zigzag order would arrive up to 28 levels apart in an alternate-scan block.
 * A neighbour counts as zero when its own level, after rounding and the limit, is zero. A neighbour that the rule itself zeroes still counts with its level before the rule, so two magnitude-1 levels two apart are both kept.
 * Neighbours past index 63 count as zero. The block's last level flushes the look-ahead: index 63 leaves without waiting for the next block, a weighting-matrix beat or a picture fence.
-* An intra block's DC level (index 0) is never zeroed and counts as a neighbour with its own value.
+* An intra block's DC level (index 0) is never zeroed. No position of 16 or later lies within three indices of it in either scan, so it is never a neighbour either.
 
-The zeroed level leaves as 0, and everything after the rule sees it as 0: the new reconstruction F', its mismatch control (the sum runs over the levels after zeroing), the exception for a non-intra block whose 64 new levels are all zero, and the error G - F'. The discarded value therefore enters the error block, saturated to 10 bits as every error is. The saturation loses part of it when |G - F'| exceeds 511. This happens only for large steps at late positions. In an intra block at new scale 112 with weight 83 at (7, 7), D = 9,296, and G = 800 there rounds to L = 1, whose reconstruction is 581 and whose error 219 is in range. Zeroed, the level leaves F' at 0, or 1 after mismatch control, so the error 800 - F' saturates to 511 and 288 or 289 of it is lost.
+The zeroed level leaves as 0, and everything after the rule sees it as 0: the new reconstruction F', its mismatch control (the sum runs over the values F' reconstructed from the levels after zeroing), the exception for a non-intra block whose 64 new levels are all zero, and the error G - F'. The discarded value therefore enters the error block, saturated to 10 bits as every error is. A zeroed level has 16 |G| < (32 - c) D / 256 x 16, so the saturation can lose part of it only when D > 131,072 / (32 - c): above 5,461 for an intra block at o = 8, above 4,096 for a non-intra block at o = 8, and above 3,276 for a non-intra block at o = 0. For example, in an intra block at new scale 112, weight 83 at (7, 7) and o = 8, D = 9,296, and G = 800 there rounds to L = 1, whose reconstruction is 581 and whose error 219 is in range. Zeroed, the level leaves F' at 0, or 1 after mismatch control, so the error 800 - F' saturates to 511 and 288 or 289 of it is lost.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
-The levels pass through a three-level look-ahead after the level register. A level leaves when the three behind it have been rounded, or at once when its block ends sooner, so every level leaves three cycles later than in the base revision and the first level of an inter block leaves 9 cycles after the last product, against the limit of 11. The testbench asserts that limit on every inter block when the output has room. Throughput is unchanged, because the look-ahead moves one level a cycle like the rest of the requantizer.
+The levels pass through a three-level look-ahead after the level register, which moves one level a cycle like the rest of the requantizer. A level leaves once the three after it have been rounded; at the block's last level the look-ahead drains its levels one a cycle without waiting for the next block. The first level of an inter block therefore leaves 9 cycles after the last product, against the limit of 11, and throughput is unchanged.
+
+The latency is measured as in the base revision: from the tile's last product of the block, which ``tile_seq`` asserts to come 4 cycles after the vertical pass's last read of the shared store port (``pred_ready``), to the first cycle in which the block's first level is valid at the requantizer's output (``level_valid``). The requantizer asserts the limit on every inter block that it waits for, that is, whose first coefficient is waiting with nothing older in the requantizer when ``pred_ready`` arrives: its first level must be valid 13 cycles after ``pred_ready`` (10 in the base revision). An inter block behind earlier blocks that the requantizer is still working on, for example behind an intra macroblock, leaves later, and that is not a fault.
+
+A block is requantized once its last level and its last error value have left the look-ahead. That one event frees its slot in a picture that writes no errors, counts it in BLOCKS, ends its part of STATUS idle, and releases a weighting-matrix beat held behind it.
 
 Floorplan
 ~~~~~~~~~
 
 Die, core, rows, pins, power grid and SRAM places are those of the base revision, fixed at RTL freeze. The outline derivation printed at freeze is kept with the layout scripts as generated data, and both revisions read it, so that the final netlist's larger area does not move the die, an SRAM or a pin. The final layout starts from the base revision's routed database: its outline, rows, pins, grid and SRAM places are taken from it, its standard cells are removed, and the final netlist is placed and routed in it.
 
-Only the requantizer region follows the netlist. Its rows are 384 um high between the channels, so the base region of 848 x 424 um at 45% holds 146,500 um2 of cells, and the final revision's growth of about 72,000 um2 would fill it to 67%, above the placement density of 60%. The final region keeps its east edge and height and grows westward until its cells fill at most 60% of its rows (about 950 um wide). No blockage holds its density down, since nothing is left to reserve room for.
+Only the requantizer region follows the netlist. The base region is the box from (1205.28, 122.56) to (2053.44, 546.86), 848.16 x 424.30 um between ``u_err_wb`` and ``u_inter1``, whose rows span 384.30 um of that height because the halos take 20 um at each end. At 45% of its rows it holds 146,500 um2 of cells, and the final revision's growth of about 72,000 um2 would fill it to 67%, above the placement density of 60%. The final region keeps its east edge, south and north edges and grows westward until its cells fill 60% of its rows (about 950 um wide; the exact box is printed by the outline step of the final layout, runs/ gives it). No blockage holds its density down, since nothing is left to reserve room for.
 
