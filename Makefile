@@ -6,7 +6,24 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-design_field = $(shell python3 -c 'import json; field = json.load(open("design.json"))$(1); print(field if isinstance(field, str) else " ".join(field))')
+# revision: base, or final (the base with the patches of eco/, laid out in the base's floorplan)
+REVISION ?= base
+ifeq ($(REVISION),base)
+  DESIGN_JSON := design.json
+  REVISION_BUILD := build
+  SIGNOFF_CONFIG := signoff/humpback_tr.toml
+else ifeq ($(REVISION),final)
+  DESIGN_JSON := design_final.json
+  REVISION_BUILD := build/final
+  SIGNOFF_CONFIG := signoff/humpback_tr_final.toml
+  LAYOUT_VARIANT := final
+  LAYOUT_START := base
+  LAYOUT_REGION_ARGS := --region-density 0.60 --region-blockage 0
+else
+  $(error REVISION must be base or final)
+endif
+
+design_field = $(shell python3 -c 'import json; field = json.load(open("$(DESIGN_JSON)"))$(1); print(field if isinstance(field, str) else " ".join(field))' 2> /dev/null)
 
 TOP := $(call design_field,["top"])
 RTL := $(call design_field,["files"])
@@ -19,9 +36,11 @@ FUNC_SDC := constraints/humpback_tr.func.sdc
 FLOW_SDC := constraints/humpback_tr.flow.sdc
 PORTS_SDC := constraints/humpback_tr.ports.sdc
 
-SYNTH_NETLIST := build/synth/humpback_tr.v
-SYNTH_SDC := build/synth/humpback_tr.sdc
-SIGNOFF_CONFIG := signoff/humpback_tr.toml
+SYNTH_DIR := $(REVISION_BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/humpback_tr.v
+SYNTH_SDC := $(SYNTH_DIR)/humpback_tr.sdc
+LAYOUT_NETLIST := $(SYNTH_NETLIST)
+CHECKS_DIR := $(REVISION_BUILD)/checks
 
 # content stamp: the file is rewritten only when the words or the inputs' content change
 define content_stamp
@@ -42,6 +61,10 @@ EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 
 include tools/tools.mk
 include tools/checks.mk
+
+# the final revision: its sources are the base's with the patches of eco/ applied
+-include eco/final.mk
+-include flow/views.mk
 
 # model
 model:
@@ -68,28 +91,45 @@ build/sim/files.f: FORCE
 sim: sim-runs
 
 # equivalence
-eqcheck: build/eqcheck/pass
+equiv: $(REVISION_BUILD)/equiv/pass
 
 # sign-off
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# the final revision's function checks in CI: lock, design and bench on its patched sources
+check-final:
+	$(MAKE) --no-print-directory REVISION=final final-src
+	signoff run signoff/humpback_tr_final.toml --only lock,design,bench --out build/signoff/final_function_ci
+
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff/early
 
-# the own checks run even when sign-off fails, so that one run shows both. The sign-off line
-# stays apart from the one that calls make, or 'make -n signoff' would start a sign-off run.
-signoff: synth layout
+# Both revisions are built, the final one from the base's routed database, and then signed
+# off side by side. The own checks run even when sign-off fails, so that one run shows both.
+signoff:
+	$(MAKE) --no-print-directory REVISION=base synth layout
+	$(MAKE) --no-print-directory REVISION=final synth layout
 	@mkdir -p build/checks
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); echo $$? > build/checks/signoff_status
+	@$(MAKE) --no-print-directory REVISION=base signoff-revision > build/checks/signoff_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory REVISION=final signoff-revision > build/checks/signoff_final.log 2>&1 & final=$$!; \
+	status=0; wait $$base || status=1; wait $$final || status=1; \
+	for revision in base final; do \
+	  echo "== $$revision"; grep -E '^(FAIL|ERROR|SIGNOFF|own checks|== )' build/checks/signoff_$$revision.log; \
+	done; exit $$status
+
+# the sign-off line stays apart from the one that calls make, or 'make -n' would start a run
+signoff-revision:
+	@mkdir -p $(CHECKS_DIR)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); echo $$? > $(CHECKS_DIR)/signoff_status
 	$(MAKE) --no-print-directory own-checks
-	@exit $$(cat build/checks/signoff_status)
+	@exit $$(cat $(CHECKS_DIR)/signoff_status)
 
 # own checks of the final layout, for what sign-off does not measure
 FINAL_NETLIST = $(LAYOUT_RESULTS)/6_final.v
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
 SCAN_CHAINS = $(LAYOUT_RESULTS)/scan_chains.tsv
-SIGNOFF_OUT ?= build/signoff/humpback_tr
+SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 CLOCK_TREE_CORNERS = slow typ fast
 
 own-checks:
@@ -108,41 +148,41 @@ power-sources:
 	python3 scripts/power_sources.py --def $(FINAL_DEF) --out signoff/humpback_tr.power.toml
 
 power-sources-check: $(FINAL_DEF)
-	@mkdir -p build/checks
-	python3 scripts/power_sources.py --def $(FINAL_DEF) --out build/checks/power.toml
-	diff -q build/checks/power.toml signoff/humpback_tr.power.toml
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/power_sources.py --def $(FINAL_DEF) --out $(CHECKS_DIR)/power.toml
+	diff -q $(CHECKS_DIR)/power.toml signoff/humpback_tr.power.toml
 
 # one session a corner, since several corners in one session mix their clock latencies
 clock_tree_run = CLOCK_TREE_CORNER=$(1) CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_TREE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
   CLOCK_TREE_ROW=$(2)/$(1).row openroad -no_init -exit scripts/clock_tree.tcl > $(2)/$(1).log 2>&1
 
 clock-tree: $(FINAL_DEF)
-	rm -rf build/checks/clock_tree
-	mkdir -p build/checks/clock_tree
+	rm -rf $(CHECKS_DIR)/clock_tree
+	mkdir -p $(CHECKS_DIR)/clock_tree
 	@status=0; \
 	for corner in $(CLOCK_TREE_CORNERS); do \
-	  $(call clock_tree_run,$$corner,build/checks/clock_tree) & pids="$$pids $$!"; \
+	  $(call clock_tree_run,$$corner,$(CHECKS_DIR)/clock_tree) & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	{ printf '%-6s %6s %5s %9s %9s %9s  %-15s %s\n' corner flops srams min_ns max_ns skew_ns parasitics verdict; \
 	  for corner in $(CLOCK_TREE_CORNERS); do \
-	    cat build/checks/clock_tree/$$corner.row 2>/dev/null || { \
-	      echo "$$corner did not finish: $$(grep -E 'FAIL|Error' build/checks/clock_tree/$$corner.log | head -1)"; status=1; }; \
-	  done; echo "limits: insertion 2.7 ns, skew 0.6 ns over every clk sink"; } > build/checks/clock_tree.txt; \
-	cat build/checks/clock_tree.txt; exit $$status
+	    cat $(CHECKS_DIR)/clock_tree/$$corner.row 2>/dev/null || { \
+	      echo "$$corner did not finish: $$(grep -E 'FAIL|Error' $(CHECKS_DIR)/clock_tree/$$corner.log | head -1)"; status=1; }; \
+	  done; echo "limits: insertion 2.7 ns, skew 0.6 ns over every clk sink"; } > $(CHECKS_DIR)/clock_tree.txt; \
+	cat $(CHECKS_DIR)/clock_tree.txt; exit $$status
 
 # a register clocked straight from the port must fail the skew limit
 clock-tree-selftest: $(FINAL_DEF) $(SCAN_CHAINS)
-	rm -rf build/checks/clock_tree_selftest
-	mkdir -p build/checks/clock_tree_selftest
+	rm -rf $(CHECKS_DIR)/clock_tree_selftest
+	mkdir -p $(CHECKS_DIR)/clock_tree_selftest
 	@register=$$(awk -F'\t' '$$1 == 0 && $$4 == "clk" { print $$3; exit }' $(SCAN_CHAINS)); \
-	CLOCK_TREE_BYPASS="$$register" $(call clock_tree_run,typ,build/checks/clock_tree_selftest); \
-	if [ $$? -ne 0 ] && grep -q 'FAIL$$' build/checks/clock_tree_selftest/typ.row; then \
-	  echo "ok    $$register on the port: $$(cat build/checks/clock_tree_selftest/typ.row)"; echo "clock tree selftest: PASS"; \
+	CLOCK_TREE_BYPASS="$$register" $(call clock_tree_run,typ,$(CHECKS_DIR)/clock_tree_selftest); \
+	if [ $$? -ne 0 ] && grep -q 'FAIL$$' $(CHECKS_DIR)/clock_tree_selftest/typ.row; then \
+	  echo "ok    $$register on the port: $$(cat $(CHECKS_DIR)/clock_tree_selftest/typ.row)"; echo "clock tree selftest: PASS"; \
 	else echo "WRONG $$register on the port passed or did not run"; echo "clock tree selftest: FAIL"; exit 1; fi
 
 # continuous integration: every step runs, and the summary counts them
-CI_STEPS = model unit check-function synth $(if $(PLACED_DEF),place) eqcheck early $(if $(PLACED_DEF),floorplan-check)
+CI_STEPS = model unit check-function check-final synth $(if $(PLACED_DEF),place) equiv early $(if $(PLACED_DEF),floorplan-check)
 
 ci:
 	@mkdir -p build/ci
@@ -161,5 +201,5 @@ clean:
 
 FORCE:
 
-.PHONY: all model synth sim sim-runs eqcheck check-function early signoff ci clean power-sources power-sources-check FORCE
+.PHONY: all model synth sim sim-runs equiv check-function check-final early signoff signoff-revision ci clean power-sources power-sources-check FORCE
 .PHONY: own-checks own-checks-selftest floorplan-final clock-tree clock-tree-selftest

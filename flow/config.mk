@@ -23,8 +23,10 @@ export CORNERS = slow fast
 ifeq ($(LAYOUT_OUTLINE),)
   $(error LAYOUT_OUTLINE is not set; run the layout through flow/layout.mk)
 endif
-include $(LAYOUT_OUTLINE).mk
 export LAYOUT_OUTLINE
+ifeq ($(LAYOUT_START_DEF),)
+include $(LAYOUT_OUTLINE).mk
+endif
 
 export MAKE_TRACKS = $(LAYOUT_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(LAYOUT_FLOW)/fastroute.tcl
@@ -44,6 +46,19 @@ export TAPCELL_TCL = $(LAYOUT_FLOW)/rows.tcl
 export POST_TAPCELL_TCL = $(LAYOUT_FLOW)/region.tcl
 export PDN_TCL = $(LAYOUT_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(LAYOUT_FLOW)/stage_files.tcl
+
+# A revision laid out in an earlier one's floorplan reads die, rows, tracks, pins, grid and
+# sram places from that layout's stripped DEF (flow/eco_start.tcl). Its flip-flops become
+# scan flip-flops before the DEF brings the grid in.
+ifneq ($(LAYOUT_START_DEF),)
+export FLOORPLAN_DEF = $(LAYOUT_START_DEF)
+export PRE_FLOORPLAN_TCL = $(LAYOUT_FLOW)/eco_floorplan.tcl
+export POST_FLOORPLAN_TCL =
+export MAKE_TRACKS = $(LAYOUT_FLOW)/eco_tracks.tcl
+export TAPCELL_TCL = $(LAYOUT_FLOW)/eco_rows.tcl
+export MACRO_PLACEMENT_TCL = $(LAYOUT_FLOW)/eco_macros.tcl
+export PDN_TCL = $(LAYOUT_FLOW)/eco_pdn.tcl
+endif
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(LAYOUT_FLOW)/pins.tcl

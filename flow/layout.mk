@@ -13,9 +13,10 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_HOME) FLOW_VARIANT=$(LAYOUT_VARIANT) \
   NUM_CORES=$(LAYOUT_THREADS) SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
   SDC_FILE=$(abspath $(LAYOUT_SDC)) LAYOUT_OUTLINE=$(LAYOUT_OUTLINE) $(LAYOUT_TOOL_ARGS) \
+  $(if $(LAYOUT_START),LAYOUT_START_DEF=$(LAYOUT_START_DEF)) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: layout-outline layout-floorplan layout-place layout-cts layout-grt layout-route layout-final
+.PHONY: layout-outline outline-freeze layout-start layout-floorplan layout-place layout-cts layout-grt layout-route layout-final
 .PHONY: layout-picture readme-picture layout-timing layout-check layout-check-selftest place floorplan-check layout
 
 # what the rest of the build reads: the placed design, and the final one for sign-off
@@ -26,19 +27,45 @@ place: layout-place
 
 floorplan-check: layout-check layout-check-selftest
 
-layout: layout-final
-	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_HOME)/humpback_tr.def
-	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_HOME)/humpback_tr.gds
+# sign-off reads the base revision's copies in build/layout and the final one's in build/layout/final
+LAYOUT_COPY = $(LAYOUT_HOME)$(if $(filter-out base,$(LAYOUT_VARIANT)),/$(LAYOUT_VARIANT))
 
-$(LAYOUT_OUTLINE).mk: $(LAYOUT_NETLIST) flow/outline.py
+layout: layout-final
+	mkdir -p $(LAYOUT_COPY)
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_COPY)/humpback_tr.def
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_COPY)/humpback_tr.gds
+
+# The outline, sram places and pin segments were fixed at RTL freeze (flow/outline_frozen.json,
+# written by outline-freeze from the base netlist); only the requantizer region follows the
+# netlist that is laid out.
+LAYOUT_REGION_ARGS ?= --region-density 0.45 --region-blockage 0.45
+OUTLINE_ARGS = --liberty $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --lef $(LAYOUT_SRAMS)
+
+$(LAYOUT_OUTLINE).mk: $(LAYOUT_NETLIST) flow/outline.py flow/outline_frozen.json
 	mkdir -p $(dir $@)
-	python3 flow/outline.py --netlist $(LAYOUT_NETLIST) \
-	  --liberty $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --lef $(LAYOUT_SRAMS) \
-	  --out $(LAYOUT_OUTLINE) | tee $(LAYOUT_OUTLINE).log
+	python3 flow/outline.py --netlist $(LAYOUT_NETLIST) $(OUTLINE_ARGS) --frozen flow/outline_frozen.json \
+	  $(LAYOUT_REGION_ARGS) --out $(LAYOUT_OUTLINE) | tee $(LAYOUT_OUTLINE).log
 	rm -f $(LAYOUT_RESULTS)/2_1_floorplan.odb
 
 layout-outline: $(LAYOUT_OUTLINE).mk
+
+outline-freeze:
+	python3 flow/outline.py --netlist $(LAYOUT_NETLIST) $(OUTLINE_ARGS) --freeze flow/outline_frozen.json \
+	  > flow/outline_frozen.log
+	cat flow/outline_frozen.log
+
+# A revision laid out in the base revision's floorplan starts from the base's routed database,
+# stripped of its cells and signal wires.
+LAYOUT_START_ODB = $(LAYOUT_HOME)/results/ihp-sg13g2/humpback_tr/$(LAYOUT_START)/6_final.odb
+LAYOUT_START_DEF = $(LAYOUT_HOME)/start/$(LAYOUT_VARIANT)/floorplan.def
+
+$(LAYOUT_START_DEF): $(LAYOUT_START_ODB) flow/eco_start.tcl
+	mkdir -p $(dir $@)
+	rm -f $(LAYOUT_RESULTS)/2_1_floorplan.odb
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/eco_start.tcl) RUN_LOG_NAME_STEM=eco_start \
+	  ECO_BASE_ODB=$(LAYOUT_START_ODB) ECO_START_DEF=$@
+
+layout-start: $(if $(LAYOUT_START),$(LAYOUT_START_DEF))
 
 # the synthesized netlist enters the flow as its synthesis result; the flow is told not to
 # remake that, so a new netlist removes the database made from the old one
@@ -48,7 +75,7 @@ $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-layout-floorplan: $(LAYOUT_OUTLINE).mk $(LAYOUT_RESULTS)/1_2_yosys.v
+layout-floorplan: $(LAYOUT_OUTLINE).mk $(LAYOUT_RESULTS)/1_2_yosys.v layout-start
 	$(LAYOUT_FLOW) floorplan
 
 layout-place: layout-floorplan

@@ -1,8 +1,13 @@
 #!/usr/bin/env python3
-"""Outline, SRAM places, requantizer region and pin segments from the synthesized netlist."""
+"""Outline, SRAM places, requantizer region and pin segments.
+
+With --freeze the outline, SRAM places and pin segments are derived from the netlist and written
+as the frozen floorplan. Otherwise they are read from that file, and only the requantizer region
+follows the netlist."""
 
 import argparse
 import collections
+import json
 import math
 import re
 import sys
@@ -228,9 +233,17 @@ def main():
     parser.add_argument("--top", default="humpback_tr")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--out", required=True, help="stem of the .mk, .tcl and _region.txt files")
+    parser.add_argument("--out", help="stem of the .mk, .tcl and _region.txt files")
+    parser.add_argument("--frozen", help="the frozen floorplan to read")
+    parser.add_argument("--freeze", help="derive the floorplan and write it here")
+    parser.add_argument("--region-density", type=float, default=REGION_DENSITY,
+                        help="share of the region's rows that its cells fill")
+    parser.add_argument("--region-blockage", type=float, default=REGION_DENSITY,
+                        help="partial blockage over the region, 0 for none")
     parser.add_argument("--region-units", nargs="+", default=REGION_UNITS)
     args = parser.parse_args()
+    if bool(args.freeze) == bool(args.frozen) or (args.frozen and not args.out):
+        parser.error("give --freeze FILE, or --frozen FILE with --out STEM")
 
     cells = read_liberty(args.liberty)
     sizes = read_lef_sizes(args.lef)
@@ -251,16 +264,28 @@ def main():
     cell_area = base_area + growth
     macro_area = sum(sizes[MACROS[r][0]][0] * sizes[MACROS[r][0]][1] for r in MACROS)
 
-    # smallest die, in steps of 0.2 um of height, whose free core holds the cells at the target
-    die_height = 0.8 * math.sqrt((cell_area / UTILIZATION + macro_area) / ASPECT)
-    die_height = math.floor(die_height / 0.2) * 0.2
-    while True:
-        die_width, width, height = core_size(die_height)
-        places = place_macros(width, height, sizes, names)
+    if args.freeze:
+        # smallest die, in steps of 0.2 um of height, whose free core holds the cells at the target
+        die_height = 0.8 * math.sqrt((cell_area / UTILIZATION + macro_area) / ASPECT)
+        die_height = math.floor(die_height / 0.2) * 0.2
+        while True:
+            die_width, width, height = core_size(die_height)
+            places = place_macros(width, height, sizes, names)
+            free = width * height - blocked_area(width, height, places)
+            if cell_area / free <= UTILIZATION:
+                break
+            die_height = round(die_height + 0.2, 1)
+    else:
+        frozen = json.load(open(args.frozen))
+        die_width, die_height = frozen["die"][2], frozen["die"][3]
+        width = round(frozen["core"][2] - frozen["core"][0], 3)
+        height = round(frozen["core"][3] - frozen["core"][1], 3)
+        places = {}
+        for role, (name, master, x, y, orient) in frozen["macros"].items():
+            if names.get(role) != name or MACROS[role][0] != master:
+                sys.exit(f"outline: the netlist has no {master} named {name} for {role}")
+            places[role] = (round(x - INSET_X, 3), round(y - INSET_Y, 3), orient, name, *sizes[master])
         free = width * height - blocked_area(width, height, places)
-        if cell_area / free <= UTILIZATION:
-            break
-        die_height = round(die_height + 0.2, 1)
 
     # column checks
     wa, ha = sizes[MACROS["ref_bank0"][0]]
@@ -278,7 +303,7 @@ def main():
     region_area += sum(cells[SCAN_TWINS[instances[i][0]]][0] - cells[instances[i][0]][0]
                        for i in members if instances[i][0] in SCAN_TWINS)
     rows = band - 2 * HALO
-    region_width = max(region_area / REGION_DENSITY / rows, wi + 2 * HALO + 40.0)
+    region_width = max(region_area / args.region_density / rows, wi + 2 * HALO + 40.0)
     region_width = min(math.ceil(region_width / SITE) * SITE, width - wm - HALO)
     region = (snap(width - region_width), snap(ha), width, places["inter1"][1])
     region_density = region_area / (region_width * rows)
@@ -303,6 +328,8 @@ def main():
         "north": (die_x(wa + HALO), die_x(width - wa - HALO)),
         "south": (die_x(wa + HALO), die_x(width - wa - HALO)),
     }
+    if args.frozen:
+        pins = {edge: tuple(span) for edge, span in frozen["pins"].items()}
 
     print(f"netlist                 {args.netlist}")
     print(f"standard cells          {sum(counts.values())}, {sum(flops.values())} flip-flops")
@@ -326,13 +353,30 @@ def main():
     print(f"region                  {region_width:.2f} x {band:.2f} um, {len(members)} cells, "
           f"{region_area:.1f} um2, {100 * region_density:.1f} % of its rows")
 
+    if args.freeze:
+        with open(args.freeze, "w") as frozen_file:
+            json.dump({
+                "generated_by": "flow/outline.py --freeze, from the base netlist at RTL freeze",
+                "netlist_cells": sum(counts.values()),
+                "cell_area_with_scan_um2": round(cell_area, 1),
+                "utilization_pct": round(100 * cell_area / free, 2),
+                "die": list(die),
+                "core": list(core),
+                "halo": HALO,
+                "macros": {role: [name, MACROS[role][0], die_x(x), die_y(y), orient]
+                           for role, (x, y, orient, name, w, h) in places.items()},
+                "pins": {edge: list(span) for edge, span in pins.items()},
+            }, frozen_file, indent=2)
+            frozen_file.write("\n")
+        return
+
     with open(args.out + ".mk", "w") as mk:
         mk.write("export DIE_AREA = {:.3f} {:.3f} {:.3f} {:.3f}\n".format(*die))
         mk.write("export CORE_AREA = {:.3f} {:.3f} {:.3f} {:.3f}\n".format(*core))
 
     with open(args.out + ".tcl", "w") as tcl:
         tcl.write(f"set ::outline(halo) {HALO}\n")
-        tcl.write(f"set ::outline(region_density) {round(100 * REGION_DENSITY)}\n")
+        tcl.write(f"set ::outline(region_density) {round(100 * args.region_blockage)}\n")
         tcl.write("set ::outline(region) {{{:.3f} {:.3f} {:.3f} {:.3f}}}\n".format(
             *(region[0] + INSET_X, region[1] + INSET_Y, region[2] + INSET_X, region[3] + INSET_Y)))
         for role, (x, y, orient, name, w, h) in places.items():

@@ -1,12 +1,4 @@
-# supplies of the cells and the srams
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD!$}
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$}
-global_connect
-
-set_voltage_domain -name CORE -power VDD -ground VSS
+source [file dirname [info script]]/supplies.tcl
 
 # core grid
 # TopMetal1 straps carry the block's supply pins. The chip's TopMetal2 straps cross them

@@ -1,7 +1,8 @@
 source $::env(LAYOUT_OUTLINE).tcl
 
-# Global placement keeps the cells of the requantizer's units inside the region, and a
-# partial blockage holds the density there at 45% to leave room for the final revision.
+# Global placement keeps the cells of the requantizer's units inside the region. In the
+# base revision a partial blockage holds the density there at 45% to leave room for the
+# final revision.
 set block [ord::get_db_block]
 lassign $::outline(region) x1 y1 x2 y2
 
@@ -28,6 +29,8 @@ if {$missing > 0.1 * ($members + $missing)} {
   error "region.tcl: $missing of the listed cells are not in the design"
 }
 
-create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $::outline(region_density)
-puts [format "region: %d cells (%d gone) in %.1f %.1f %.1f %.1f, density at most %d%%" \
+if {$::outline(region_density) > 0} {
+  create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $::outline(region_density)
+}
+puts [format "region: %d cells (%d gone) in %.1f %.1f %.1f %.1f, blockage density %d%%" \
   $members $missing $x1 $y1 $x2 $y2 $::outline(region_density)]
