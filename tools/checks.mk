@@ -15,25 +15,25 @@ SCAN_LENGTHS = awk -F'\t' -v longer=-1 'NR > 1 && $$4 != "lockup" { n[$$1]++ } \
   END { for (c = 0; c < 8; c++) printf "+length%d=%d ", c, n[c] + (c == longer) }'
 
 scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
-	$(call sim_list,build/checks/scan/netlist.f,$(CELL_MODELS) $(SRAM_MODELS) $(FINAL_NETLIST),$(SCAN_TB))
+	$(call sim_list,$(CHECKS_DIR)/scan/netlist.f,$(CELL_MODELS) $(SRAM_MODELS) $(FINAL_NETLIST),$(SCAN_TB))
 	lengths=$$($(SCAN_LENGTHS) $(SCAN_CHAINS)) && \
-	$(NETLIST_SIM) -f build/checks/scan/netlist.f --top scan_shift_tb $$lengths > build/checks/scan/shift.log 2>&1; \
-	status=$$?; grep -E '^(chain|SCAN)' build/checks/scan/shift.log; \
-	if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' build/checks/scan/shift.log; then tail -5 build/checks/scan/shift.log; exit 1; fi
+	$(NETLIST_SIM) -f $(CHECKS_DIR)/scan/netlist.f --top scan_shift_tb $$lengths > $(CHECKS_DIR)/scan/shift.log 2>&1; \
+	status=$$?; grep -E '^(chain|SCAN)' $(CHECKS_DIR)/scan/shift.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(CHECKS_DIR)/scan/shift.log; then tail -5 $(CHECKS_DIR)/scan/shift.log; exit 1; fi
 
 # each mutant, and a chain report one flip-flop off, must fail
 scan-shift-selftest: $(FINAL_NETLIST) $(SCAN_CHAINS)
-	rm -rf build/checks/scan_selftest
-	python3 scripts/scan_mutants.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --out build/checks/scan_selftest
+	rm -rf $(CHECKS_DIR)/scan_selftest
+	python3 scripts/scan_mutants.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --out $(CHECKS_DIR)/scan_selftest
 	@failures=0; \
 	for mutant in broken short swapped lockup_open length_off; do \
-	  netlist=build/checks/scan_selftest/$$mutant.v; arguments=$$($(SCAN_LENGTHS) $(SCAN_CHAINS)); \
+	  netlist=$(CHECKS_DIR)/scan_selftest/$$mutant.v; arguments=$$($(SCAN_LENGTHS) $(SCAN_CHAINS)); \
 	  if [ $$mutant = length_off ]; then netlist=$(FINAL_NETLIST); arguments=$$($(SCAN_LENGTHS) longer=4 $(SCAN_CHAINS)); fi; \
-	  printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $$netlist $(SCAN_TB) > build/checks/scan_selftest/$$mutant.f; \
-	  $(NETLIST_SIM) -f build/checks/scan_selftest/$$mutant.f --top scan_shift_tb $$arguments \
-	    > build/checks/scan_selftest/$$mutant.log 2>&1; \
-	  if [ $$? -ne 0 ] && grep -q 'SCAN FAIL' build/checks/scan_selftest/$$mutant.log; then \
-	    echo "ok    $$mutant: $$(grep -m1 'SCAN FAIL' build/checks/scan_selftest/$$mutant.log)"; \
+	  printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $$netlist $(SCAN_TB) > $(CHECKS_DIR)/scan_selftest/$$mutant.f; \
+	  $(NETLIST_SIM) -f $(CHECKS_DIR)/scan_selftest/$$mutant.f --top scan_shift_tb $$arguments \
+	    > $(CHECKS_DIR)/scan_selftest/$$mutant.log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q 'SCAN FAIL' $(CHECKS_DIR)/scan_selftest/$$mutant.log; then \
+	    echo "ok    $$mutant: $$(grep -m1 'SCAN FAIL' $(CHECKS_DIR)/scan_selftest/$$mutant.log)"; \
 	  else echo "WRONG $$mutant passed or did not run"; failures=$$((failures + 1)); fi; \
 	done; \
 	if [ $$failures -eq 0 ]; then echo "scan selftest: PASS"; else echo "scan selftest: FAIL"; exit 1; fi
@@ -48,22 +48,22 @@ define xcheck_run
 endef
 
 xcheck: $(FINAL_NETLIST)
-	$(call sim_list,build/checks/xcheck/rtl.f,$(RTL) $(SIM_MODELS),$(XCHECK_TB))
-	$(call sim_list,build/checks/xcheck/netlist.f,$(CELL_MODELS) $(SRAM_MODELS) $(FINAL_NETLIST),$(XCHECK_TB))
-	$(call xcheck_run,build/checks/xcheck/rtl.f,build/checks/xcheck/rtl.log)
-	$(call xcheck_run,build/checks/xcheck/netlist.f,build/checks/xcheck/netlist.log)
+	$(call sim_list,$(CHECKS_DIR)/xcheck/rtl.f,$(RTL) $(SIM_MODELS),$(XCHECK_TB))
+	$(call sim_list,$(CHECKS_DIR)/xcheck/netlist.f,$(CELL_MODELS) $(SRAM_MODELS) $(FINAL_NETLIST),$(XCHECK_TB))
+	$(call xcheck_run,$(CHECKS_DIR)/xcheck/rtl.f,$(CHECKS_DIR)/xcheck/rtl.log)
+	$(call xcheck_run,$(CHECKS_DIR)/xcheck/netlist.f,$(CHECKS_DIR)/xcheck/netlist.log)
 
 # vlc_valid without its reset, in a copy of the RTL and of the netlist
 xcheck-selftest: $(FINAL_NETLIST)
-	rm -rf build/checks/xcheck_selftest
-	python3 scripts/reset_mutants.py --rtl rtl/vlc_out.sv --netlist $(FINAL_NETLIST) --out build/checks/xcheck_selftest
-	$(call sim_list,build/checks/xcheck_selftest/rtl.f,$(subst rtl/vlc_out.sv,build/checks/xcheck_selftest/vlc_out.sv,$(RTL)) $(SIM_MODELS),$(XCHECK_TB))
-	$(call sim_list,build/checks/xcheck_selftest/netlist.f,$(CELL_MODELS) $(SRAM_MODELS) build/checks/xcheck_selftest/netlist.v,$(XCHECK_TB))
+	rm -rf $(CHECKS_DIR)/xcheck_selftest
+	python3 scripts/reset_mutants.py --rtl rtl/vlc_out.sv --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/xcheck_selftest
+	$(call sim_list,$(CHECKS_DIR)/xcheck_selftest/rtl.f,$(subst rtl/vlc_out.sv,$(CHECKS_DIR)/xcheck_selftest/vlc_out.sv,$(RTL)) $(SIM_MODELS),$(XCHECK_TB))
+	$(call sim_list,$(CHECKS_DIR)/xcheck_selftest/netlist.f,$(CELL_MODELS) $(SRAM_MODELS) $(CHECKS_DIR)/xcheck_selftest/netlist.v,$(XCHECK_TB))
 	@failures=0; for view in rtl netlist; do \
-	  $(NETLIST_SIM) -f build/checks/xcheck_selftest/$$view.f --top humpback_xcheck_tb \
-	    > build/checks/xcheck_selftest/$$view.log 2>&1; \
-	  if [ $$? -ne 0 ] && grep -q 'XCHECK FAIL' build/checks/xcheck_selftest/$$view.log; then \
-	    echo "ok    $$view: $$(grep -m1 'XCHECK FAIL' build/checks/xcheck_selftest/$$view.log)"; \
+	  $(NETLIST_SIM) -f $(CHECKS_DIR)/xcheck_selftest/$$view.f --top humpback_xcheck_tb \
+	    > $(CHECKS_DIR)/xcheck_selftest/$$view.log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q 'XCHECK FAIL' $(CHECKS_DIR)/xcheck_selftest/$$view.log; then \
+	    echo "ok    $$view: $$(grep -m1 'XCHECK FAIL' $(CHECKS_DIR)/xcheck_selftest/$$view.log)"; \
 	  else echo "WRONG $$view passed or did not run"; failures=$$((failures + 1)); fi; \
 	done; \
 	if [ $$failures -eq 0 ]; then echo "xcheck selftest: PASS"; else echo "xcheck selftest: FAIL"; exit 1; fi
