@@ -42,6 +42,29 @@ MASK64 = (1 << 64) - 1
 DRAM_HASH = 0x9E3779B97F4A7C15
 
 REG_OFFSET = 0x008
+REG_INTRA_OFFSETS = 0x100
+REG_INTER_OFFSETS = 0x120
+
+REVISIONS = ("base", "final")
+
+# zigzag position of each raster position
+ZIGZAG_POSITION = [ZIGZAG.index(raster) for raster in range(64)]
+
+# the final revision zeroes lone levels of magnitude one from this zigzag position on
+ISOLATED_FROM = 16
+ISOLATED_REACH = 3
+
+
+def default_offsets(revision="base"):
+    """OFFSET's two fields in the base revision, the two 64-entry tables in the final one."""
+    if revision == "final":
+        return ([8] * 64, [8] * 64)
+    return (8, 8)
+
+
+def offset_words(table):
+    """A 64-entry table as the eight register words, row v in word v, column u in bits 4u+3:4u."""
+    return [sum((table[8 * v + u] & 15) << (4 * u) for u in range(8)) for v in range(8)]
 
 
 def errbase_address(program, frame):
@@ -335,11 +358,31 @@ class BlockResult:
     g: list
 
 
-def requantize_block(levels, scan, weights, header, prediction, offsets):
-    """Requantize one coded block; prediction is P in raster order (None for intra)."""
+def zero_isolated(levels, scan):
+    """Levels in scan order with every isolated level of magnitude one at a late position zeroed.
+
+    Neighbours are read before the rule, so a level that the rule zeroes still counts with its
+    own value, and neighbours past either end of the block count as zero.
+    """
+    kept = list(levels)
+    for index in range(64):
+        if abs(levels[index]) != 1 or ZIGZAG_POSITION[scan[index]] < ISOLATED_FROM:
+            continue
+        low, high = max(index - ISOLATED_REACH, 0), min(index + ISOLATED_REACH, 63)
+        if not any(levels[other] for other in range(low, high + 1) if other != index):
+            kept[index] = 0
+    return kept
+
+
+def requantize_block(levels, scan, weights, header, prediction, offsets, revision="base"):
+    """Requantize one coded block; prediction is P in raster order (None for intra).
+
+    offsets is (intra, inter): two offsets in the base revision, two tables of 64 offsets in
+    raster order in the final one.
+    """
     intra = bool(header.intra)
     f = dequantize(levels, scan, weights, header.scale, intra, header.dc_precision)
-    offset = offsets[0] if intra else offsets[1]
+    table = offsets[0] if intra else offsets[1]
     new_levels = [0] * 64
     g_values = [0] * 64
     for index in range(64):
@@ -347,10 +390,13 @@ def requantize_block(levels, scan, weights, header, prediction, offsets):
         p = 0 if prediction is None else int(prediction[raster])
         g = int(saturate(f[raster] + ((p + 1) >> 1), 13))
         g_values[raster] = g
+        offset = table[raster] if revision == "final" else table
         if intra and raster == 0:
             new_levels[index] = levels[index]
         else:
             new_levels[index] = requantize_level(g, weights[raster] * header.new_scale, offset, intra)
+    if revision == "final":
+        new_levels = zero_isolated(new_levels, scan)
     reconstructed = dequantize(new_levels, scan, weights, header.new_scale, intra, header.dc_precision)
     error = np.zeros((8, 8), dtype=np.int64)
     for raster in range(64):
@@ -371,12 +417,19 @@ class Write:
 
 
 class Engine:
-    def __init__(self, store_words=None, bases=None, offsets=(8, 8), dram=None):
+    def __init__(self, store_words=None, bases=None, offsets=None, dram=None, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision!r}")
+        self.revision = revision
         store_words = shift_matrices.words() if store_words is None else store_words
         self.coef = shift_matrices.coefficients_from_words(store_words)
         self.bases = dict(bases) if bases else {
             (p, f): default_frame_base(p, f) for p in range(2) for f in range(4)}
-        self.offsets = tuple(offsets)
+        offsets = default_offsets(revision) if offsets is None else offsets
+        if revision == "final":
+            self.offsets = (list(offsets[0]), list(offsets[1]))
+        else:
+            self.offsets = tuple(offsets)
         self.dram = dram if dram is not None else Dram()
         self.tables = {(p, t): list(DEFAULT_INTRA if t == 0 else DEFAULT_NON_INTRA)
                        for p in range(2) for t in range(2)}
@@ -392,7 +445,12 @@ class Engine:
         self.hazards = []
 
     def write_register(self, address, value):
-        if address == REG_OFFSET:
+        tables = REG_INTRA_OFFSETS <= address < REG_INTER_OFFSETS + 32 and address % 4 == 0
+        if self.revision == "final" and tables:
+            table, row = divmod((address - REG_INTRA_OFFSETS) // 4, 8)
+            for u in range(8):
+                self.offsets[table][8 * row + u] = (value >> (4 * u)) & 15
+        elif self.revision == "base" and address == REG_OFFSET:
             self.offsets = (value & 15, (value >> 8) & 15)
         elif 0x010 <= address <= 0x02C and address % 4 == 0:
             program, frame = divmod((address - 0x010) // 4, 4)
@@ -465,7 +523,8 @@ class Engine:
         return self.output, self.writes
 
     def requantize(self, levels, scan, weights, header, prediction):
-        return requantize_block(levels, scan, weights, header, prediction, self.offsets)
+        return requantize_block(levels, scan, weights, header, prediction, self.offsets,
+                                self.revision)
 
     def copy_macroblock(self, header):
         for block in range(6):

@@ -437,6 +437,177 @@ def test_cases_match_generator():
                 assert committed.read_text() == (Path(folder) / name / file).read_text(), committed
 
 
+# final revision: offset tables and isolated levels
+
+def final_header(intra, alternate=0, scale=8, new_scale=8, dc_precision=0):
+    return hm.Header(program=0, picture_type=hm.PICTURE_I if intra else hm.PICTURE_P,
+                     picture_start=0, alternate_scan=alternate, dc_precision=dc_precision,
+                     intra=intra, skipped=0, scale=scale, new_scale=new_scale, mb_x=0, mb_y=0,
+                     read_frame=0, write_frame=1, mv_x=0, mv_y=0)
+
+
+def final_block(levels, header, prediction=None, offsets=None, weights=None):
+    scan = hm.ALTERNATE if header.alternate_scan else hm.ZIGZAG
+    weights = weights or (hm.DEFAULT_INTRA if header.intra else hm.DEFAULT_NON_INTRA)
+    offsets = offsets or hm.default_offsets("final")
+    return hm.requantize_block(levels, scan, weights, header, prediction, offsets, "final")
+
+
+def test_final_default_matches_base():
+    rng = np.random.default_rng(11)
+    for trial in range(40):
+        intra = trial % 2
+        header = final_header(intra, trial // 2 % 2, 6, 9 + trial % 5, trial % 4)
+        levels = [int(v) for v in rng.integers(-9, 10, 64)]
+        prediction = None if intra else rng.integers(-300, 300, 64)
+        scan = hm.ALTERNATE if header.alternate_scan else hm.ZIGZAG
+        weights = hm.DEFAULT_INTRA if intra else hm.DEFAULT_NON_INTRA
+        base = hm.requantize_block(levels, scan, weights, header, prediction, (8, 8))
+        final = final_block(levels, header, prediction)
+        # dense levels leave no level isolated, so both revisions agree
+        assert hm.zero_isolated(base.levels, scan) == base.levels
+        assert final.levels == base.levels and np.array_equal(final.error, base.error)
+
+
+def test_alternate_positions():
+    # index: raster, zigzag position, and whether a lone level there is zeroed
+    expected = {13: (56, 35, True), 14: (57, 36, True), 20: (3, 6, False), 21: (11, 13, False),
+                22: (4, 14, False)}
+    for index, (raster_position, zigzag_position, zeroed) in expected.items():
+        assert hm.ALTERNATE[index] == raster_position
+        assert hm.ZIGZAG_POSITION[raster_position] == zigzag_position
+        for value in (1, -1):
+            levels = block_of({0: 40, index: value})
+            kept = hm.zero_isolated(levels, hm.ALTERNATE)
+            assert kept[index] == (0 if zeroed else value), (index, value)
+            assert kept[0] == 40
+
+
+def test_block_ends():
+    for scan in (hm.ZIGZAG, hm.ALTERNATE):
+        assert scan[63] == 63
+        for index in (61, 62, 63):
+            for value in (1, -1):
+                kept = hm.zero_isolated(block_of({0: 5, index: value}), scan)
+                assert kept[index] == 0 and kept[0] == 5
+        # a neighbour three before the end keeps the last level
+        kept = hm.zero_isolated(block_of({60: 2, 63: 1}), scan)
+        assert kept[63] == 1
+        kept = hm.zero_isolated(block_of({59: 2, 63: -1}), scan)
+        assert kept[63] == 0
+
+
+def test_position_boundary_and_pairs():
+    assert hm.zero_isolated(block_of({15: 1}), hm.ZIGZAG)[15] == 1
+    assert hm.zero_isolated(block_of({16: -1}), hm.ZIGZAG)[16] == 0
+    # two apart and three apart are kept, four apart are both zeroed
+    assert hm.zero_isolated(block_of({30: 1, 32: -1}), hm.ZIGZAG) == block_of({30: 1, 32: -1})
+    assert hm.zero_isolated(block_of({40: 1, 43: 1}), hm.ZIGZAG) == block_of({40: 1, 43: 1})
+    assert hm.zero_isolated(block_of({20: 1, 24: -1}), hm.ZIGZAG) == [0] * 64
+    # larger magnitudes are never zeroed and keep their neighbours
+    assert hm.zero_isolated(block_of({40: 2, 50: 1, 52: 3}), hm.ZIGZAG) == block_of({40: 2, 50: 1, 52: 3})
+    assert hm.zero_isolated(block_of({40: 2}), hm.ZIGZAG) == block_of({40: 2})
+
+
+def test_only_level_zeroed():
+    # inter: a level of 1 at index 45 requantizes to 1 and is zeroed, so the block is all zero
+    header = final_header(0)
+    result = final_block(block_of({45: 1}), header, np.zeros(64, dtype=np.int64))
+    raster_position = hm.ZIGZAG[45]
+    assert not any(result.levels) and not any(result.reconstructed)
+    # F = 3 x 16 x 8 / 32 = 12, and F[7][7] = 1 from the input's mismatch control
+    assert result.error[raster_position // 8, raster_position % 8] == 12
+    assert result.error[7, 7] == 1
+    base = hm.requantize_block(block_of({45: 1}), hm.ZIGZAG, hm.DEFAULT_NON_INTRA, header,
+                               np.zeros(64, dtype=np.int64), (8, 8))
+    assert base.levels[45] == 1 and base.error[raster_position // 8, raster_position % 8] == 0
+
+    # intra: with a DC level of 0 the block is all zero, and mismatch control still applies
+    header = final_header(1, dc_precision=3)
+    result = final_block(block_of({50: -1}), header)
+    assert not any(result.levels)
+    assert result.reconstructed[63] == 1 and sum(result.reconstructed) == 1
+    raster_position = hm.ZIGZAG[50]
+    assert result.error[raster_position // 8, raster_position % 8] == result.g[raster_position]
+
+
+def test_zeroed_error_saturates():
+    # intra, new scale 112, weight 83 at (7, 7): D = 9,296 and G = 800 there gives L = 1
+    assert hm.DEFAULT_INTRA[63] == 83
+    assert hm.requantize_level(800, 83 * 112, 8, True) == 1
+    for dc, dc_precision in ((100, 0), (101, 3)):
+        header = final_header(1, scale=8, new_scale=112, dc_precision=dc_precision)
+        f = hm.dequantize(block_of({0: dc}), hm.ZIGZAG, hm.DEFAULT_INTRA, 8, True, dc_precision)
+        # G is set through the prediction input, since no intra level reaches 800 at weight 83
+        prediction = np.zeros(64, dtype=np.int64)
+        prediction[63] = 2 * (800 - f[63])
+        result = final_block(block_of({0: dc}), header, prediction)
+        assert result.g[63] == 800 and result.levels[63] == 0
+        base = hm.requantize_block(block_of({0: dc}), hm.ZIGZAG, hm.DEFAULT_INTRA, header,
+                                   prediction, (8, 8))
+        assert base.levels[63] == 1
+        # kept, the level reconstructs to 581 (580 after mismatch control) and the error fits
+        assert base.reconstructed[63] == (581 if dc_precision == 0 else 580)
+        assert base.error[7, 7] == 800 - base.reconstructed[63]
+        # F' is 0, or 1 after mismatch control, and the error saturates
+        assert result.reconstructed[63] == (1 if dc_precision == 0 else 0)
+        assert result.error[7, 7] == 511
+        assert 800 - result.reconstructed[63] - 511 == (288 if dc_precision == 0 else 289)
+
+
+def test_offset_tables():
+    rng = np.random.default_rng(12)
+    intra_table = [(5 * raster + 3) % 16 for raster in range(64)]
+    inter_table = [(11 * raster + 6) % 16 for raster in range(64)]
+    for trial in range(20):
+        intra = trial % 2
+        header = final_header(intra, trial // 2 % 2, 5, 7)
+        scan = hm.ALTERNATE if header.alternate_scan else hm.ZIGZAG
+        levels = [int(v) for v in rng.integers(-30, 31, 64)]
+        prediction = None if intra else rng.integers(-200, 200, 64)
+        result = final_block(levels, header, prediction, (intra_table, inter_table))
+        weights = hm.DEFAULT_INTRA if intra else hm.DEFAULT_NON_INTRA
+        table = intra_table if intra else inter_table
+        for index, raster_position in enumerate(scan):
+            if intra and raster_position == 0:
+                continue
+            expected = hm.requantize_level(result.g[raster_position],
+                                           weights[raster_position] * 7, table[raster_position],
+                                           bool(intra))
+            if abs(expected) != 1:
+                assert result.levels[index] == expected, (trial, index)
+    # register words: row v in word v, column u in bits 4u + 3 to 4u
+    words = hm.offset_words(intra_table)
+    assert words[0] & 15 == intra_table[0] and (words[7] >> 28) == intra_table[63]
+    assert (words[2] >> 12) & 15 == intra_table[19]
+    engine = hm.Engine(revision="final")
+    assert engine.offsets == (hm.default_offsets("final")[0], [8] * 64)
+    for row, word in enumerate(words):
+        engine.write_register(hm.REG_INTER_OFFSETS + 4 * row, word)
+    engine.write_register(hm.REG_OFFSET, 0x0000_0303)
+    assert engine.offsets == ([8] * 64, intra_table)
+
+
+def test_final_cases_build():
+    # each case checks the levels that it was built for as it runs
+    for name in ("zeroing", "offsets"):
+        case = make_cases.FINAL_CASES[name]("final")
+        engine = case.run()
+        assert engine.stats["blocks"] == case.coded_blocks
+    # a wrong rule is caught by the zeroing case's own levels
+    original = hm.ISOLATED_FROM
+    hm.ISOLATED_FROM = 15
+    try:
+        caught = False
+        try:
+            make_cases.zeroing("final").run()
+        except ValueError:
+            caught = True
+        assert caught, "position 15 zeroed without notice"
+    finally:
+        hm.ISOLATED_FROM = original
+
+
 def main():
     failed = 0
     tests = [(name, value) for name, value in globals().items()
