@@ -10,6 +10,12 @@ synth = "build/final/synth/humpback_tr.v"
 def = "build/layout/final/humpback_tr.def"
 gds = "build/layout/final/humpback_tr.gds"
 
+# the final revision is laid out in the base revision's routed database, stripped of its cells
+[frozen]
+start = "build/layout/humpback_tr.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the final revision keeps the base revision's outline, ports and pin shapes, places and order"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/humpback_tr.func.sdc"]
