@@ -451,6 +451,36 @@ def fence(revision="base"):
     return case
 
 
+def saturation(revision="base"):
+    case = Case("saturation", 1010, revision)
+
+    # at scale 1 these weights reconstruct a level to 512, 511 and 513, and at new scale 112 the
+    # step is so coarse that each requantizes to zero, leaving G itself as the error
+    levels_of = {200: 41, 210: 39, 222: 37}
+    weights = [8] + [(200, 210, 222)[raster % 3] for raster in range(1, 64)]
+    case.matrix(0, 0, weights)
+    targets = [(210, 1), (200, 1), (200, -1), (222, -1), (222, 1), (210, -1)]
+
+    for number, (alternate, dc_precision) in enumerate([(0, 0), (1, 2)]):
+        scan = hm.ALTERNATE if alternate else hm.ZIGZAG
+        levels = []
+        for _ in range(6):
+            block = [0] * 64
+            block[0] = int(case.rng.integers(0, 1 << (8 + dc_precision)))
+            # (7, 7) is left out, since mismatch control may change its reconstruction
+            free = [index for index in range(1, 64) if scan[index] != 63]
+            for weight, polarity in targets:
+                index = int(case.rng.choice([i for i in free if weights[scan[i]] == weight]))
+                free.remove(index)
+                block[index] = polarity * levels_of[weight]
+            levels.append(block)
+        fields = dict(program=0, picture_type=hm.PICTURE_I, picture_start=int(number == 0),
+                      alternate_scan=alternate, dc_precision=dc_precision, intra=1, scale=1,
+                      new_scale=112, mb_x=number, mb_y=0, write_frame=0)
+        case.macroblock(levels, **fields)
+    return case
+
+
 # final revision
 
 def offset_tables(rng):
@@ -625,7 +655,8 @@ def zeroing(revision="final"):
 
 
 CASES = {"workload": workload, "intra": intra, "gop": gop, "matrices": matrices,
-         "extreme": extreme, "interpolated": interpolated, "fence": fence}
+         "extreme": extreme, "interpolated": interpolated, "fence": fence,
+         "saturation": saturation}
 
 # the final revision's cases: the base cases with its results, and its own
 FINAL_CASES = {**CASES, "offsets": offsets, "zeroing": zeroing}
