@@ -17,7 +17,7 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: layout-outline outline-freeze layout-start layout-floorplan layout-place layout-cts layout-grt layout-route layout-final
-.PHONY: layout-picture readme-picture layout-timing layout-check layout-check-selftest place floorplan-check layout
+.PHONY: floorplan-picture layout-picture readme-picture layout-timing layout-check layout-check-selftest place floorplan-check layout
 
 # what the rest of the build reads: the placed design, and the final one for sign-off
 PLACED_DEF = $(LAYOUT_RESULTS)/3_5_place_dp.def
@@ -122,3 +122,9 @@ layout-timing:
 readme-picture:
 	$(MAKE) --no-print-directory layout-picture LAYOUT_STAGE=6_final LAYOUT_PICTURE=doc/layout.png \
 	  LAYOUT_PICTURE_WIDTH=480 LAYOUT_PICTURE_WIRES=1
+
+# small picture of each revision: srams, the requantizer region and its cells, and the other cells
+floorplan-picture:
+	$(or $(PYTHON_EXE),python3) scripts/floorplan_picture.py --def $(LAYOUT_RESULTS)/6_final.def \
+	  --lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_SRAMS) --outline $(LAYOUT_OUTLINE) \
+	  --out doc/floorplan_$(LAYOUT_VARIANT).png --width 480
