@@ -15,3 +15,4 @@ g03,final,0.82,0.00,0.06,8,0,977054
 f05,sign-off,0.70,0.00,0.04,,0,977054
 signoff-1,sign-off,0.70,0.00,0.04,,0,977054
 signoff-2,sign-off,0.70,0.00,0.04,,0,977054
+e01,final,0.59,0.00,,,0,
