@@ -53,3 +53,34 @@ Against sign-off run 1 the structure items are now listed with their reasons, an
      - 0, 0
 
 The own checks flushed a pattern through all eight chains (935 and 934 flops), found no unknown control output after reset on the RTL or the routed netlist, and passed the floorplan rules on the final DEF at 53.81% utilization by the specification's definition (sign-off's own figure, with macros counted, is 62.4%). The figures rest on the kit's Liberty views of the SRAMs at all three corners. Equivalence of the final netlist with the RTL rests on a proof for 24,413 of 24,873 compare points and on 20,000 random cycles for the other 460, most of them in the dequantizer's step products.
+
+Worst paths
+-----------
+
+From the whole sign-off run's reports of the same final DEF (sha256 fb1162c5...) in the working checkout, printed by ``scripts/worst_path.py``. Setup, func, slow corner, slack +0.70 ns:
+
+::
+
+   Startpoint: u_tile.data[2][1]$_DFFE_PP0P_ (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_tile.product[2][0][20]$_DFFE_PP0P_ (rising edge-triggered flip-flop clocked by clk)
+     39 stages; largest:
+     1    6.1073    0.0610    0.3627    2.0751 v u_tile.data[2][1]$_DFFE_PP0P_/Q (sg13g2_sdfrbpq_1)
+     8   45.8754    0.2969    0.3009    3.1196 ^ fanout87824/X (sg13g2_buf_1)
+     -0.2500    9.7274   clock uncertainty
+     -0.3489    9.4875   library setup time
+     0.7035   slack (MET)
+
+It is one of the tile's 16 x 16 multipliers, from an operand register to its product register, 39 cells deep. If margin were needed, the next step would be to move the partial-product reduction's last adder stage behind the product register, which the accumulate loop's one-cycle budget allows, or to size up the operand fan-out (each operand bit drives eight partial-product gates through one buf_1).
+
+Hold, shift mode, fast corner, slack +0.04 ns (the worst of the run):
+
+::
+
+   Startpoint: u_ahb_slave.req_toggle$_DFFE_PN0P_ (rising edge-triggered flip-flop clocked by hclk)
+   Endpoint: u_regs.u_req_sync.stages[0]$_DFF_PP0_ (rising edge-triggered flip-flop clocked by clk)
+     4  182.8030    0.1997    0.2427    0.6243 v u_ahb_slave.req_toggle$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+      0.0500    0.7935   clock uncertainty
+     -0.1376    0.6559   library hold time
+      0.0408   slack (MET)
+
+This is the request toggle into its synchronizer, timed only in shift mode where both clocks come from one source. The capture flop's clock arrives about 0.1 ns after the launch flop's. The next step would be a hold buffer on that net or placing the synchronizer nearer the hclk tree's leaf; in func mode the path is a synchronized crossing and is not timed. The worst func hold is +0.06 ns, from ``u_fetch.fill_entries[0][43]`` into ``u_ref_bank1``'s data pin, where the SRAM's hold time (0.38 ns at fast) dominates.
