@@ -83,4 +83,4 @@ Hold, shift mode, fast corner, slack +0.04 ns (the worst of the run):
      -0.1376    0.6559   library hold time
       0.0408   slack (MET)
 
-This is the request toggle into its synchronizer, timed only in shift mode where both clocks come from one source. The capture flop's clock arrives about 0.1 ns after the launch flop's. The next step would be a hold buffer on that net or placing the synchronizer nearer the hclk tree's leaf; in func mode the path is a synchronized crossing and is not timed. The worst func hold is +0.06 ns, from ``u_fetch.fill_entries[0][43]`` into ``u_ref_bank1``'s data pin, where the SRAM's hold time (0.38 ns at fast) dominates.
+This is the request toggle into its synchronizer, timed only in shift mode where both clocks come from one source. The next step would be a hold buffer on that net or placing the synchronizer nearer the hclk tree's leaf; in func mode the path is a synchronized crossing and is not timed. The worst func hold is +0.06 ns, from ``u_fetch.fill_entries[0][43]`` into ``u_ref_bank1``'s data pin, where the SRAM's hold time (0.38 ns at fast) dominates.
