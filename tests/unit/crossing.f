@@ -1,4 +1,4 @@
-rtl/sync_bits.sv
+tests/unit/models/sync_bits_random.sv
 rtl/reset_sync.sv
 rtl/ahb_slave.sv
 rtl/regs.sv

@@ -145,6 +145,37 @@ module crossing_tb;
     end
   end
 
+  // A request is open from the hclk edge that changes its toggle until it is performed, or until
+  // the clk half's copy of hclk_alive falls. The drop to 0 that hresetn or a core in reset forces
+  // is no request, so the values before the edge decide.
+  logic open_request;
+
+  always @(posedge hclk) begin
+    logic toggle_before;
+    logic alive_before;
+    logic reset_high;
+    toggle_before = req_toggle;
+    alive_before = u_ahb_slave.core_alive;
+    reset_high = hresetn;
+    #0.01;
+    if (reset_high && alive_before && req_toggle !== toggle_before) begin
+      open_request = 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!core_rst_n || !u_regs.host_alive) begin
+      open_request = 1'b0;
+    end
+    if (u_regs.request) begin
+      if (!open_request) begin
+        $error("request performed that was never issued or that hclk_alive had dropped");
+        errors++;
+      end
+      open_request = 1'b0;
+    end
+  end
+
   // bus protocol
   logic error_first;
 
@@ -651,6 +682,25 @@ module crossing_tb;
     end
   endtask
 
+  // hresetn after a completed transfer that left the request toggle at 1, at a random phase to
+  // clk. The toggle's drop reaches the clk half with or after hclk_alive's, so the old request
+  // must not be performed again.
+  task automatic test_bus_reset_after_transfer(input int number);
+    int performed_before;
+    if (req_toggle !== 1'b1) begin
+      expect_read(13'h01c, image[7], "register read");
+    end
+    performed_before = performs;
+    #($urandom_range(0, 13332) / 1000.0);
+    bus_reset(8);
+    repeat (8) edge_after();
+    if (performs != performed_before) begin
+      $error("hresetn after transfer %0d: %0d requests performed again", number, performs - performed_before);
+      errors++;
+    end
+    write_register(7, random_base());
+  endtask
+
   // a transfer in the first cycle after rst_n ends is refused
   task automatic test_after_core_reset();
     transfer_t t;
@@ -676,6 +726,7 @@ module crossing_tb;
   initial begin
     errors = 0;
     performs = 0;
+    open_request = 1'b0;
     reset_errors = 0;
     reset_completions = 0;
     engine_idle = 1'b1;
@@ -707,6 +758,9 @@ module crossing_tb;
     end
     for (int i = 0; i < 6; i++) begin
       test_both_resets(8.0 * i);
+    end
+    for (int i = 0; i < 40; i++) begin
+      test_bus_reset_after_transfer(i);
     end
     test_after_core_reset();
     test_registers();
