@@ -83,11 +83,26 @@ unit: build/unit/tile_data/done
 	  if [ $$status -eq 0 ] && echo "$$last" | grep -q PASS; then echo "PASS  $$bench"; \
 	  else echo "FAIL  $$bench: $$last"; failed="$$failed $$bench"; fi; \
 	done; \
+	$(MAKE) --no-print-directory crossing-selftest || failed="$$failed crossing-selftest"; \
 	if [ -n "$$failed" ]; then exit 1; fi
+
+# the crossing bench must fail on a copy of regs that performs a request whatever hclk_alive says
+CROSSING_SELFTEST = build/unit/crossing_selftest
+
+crossing-selftest:
+	@mkdir -p $(CROSSING_SELFTEST)
+	@sed 's/assign request = host_alive && /assign request = /' rtl/regs.sv > $(CROSSING_SELFTEST)/regs.sv
+	@sed 's|^rtl/regs.sv$$|$(CROSSING_SELFTEST)/regs.sv|' tests/unit/crossing.f > $(CROSSING_SELFTEST)/crossing.f
+	@if cmp -s rtl/regs.sv $(CROSSING_SELFTEST)/regs.sv || ! grep -q '^$(CROSSING_SELFTEST)/regs.sv$$' $(CROSSING_SELFTEST)/crossing.f; then \
+	  echo "FAIL  crossing-selftest: no faulty copy of regs was made"; exit 1; fi
+	@poppy sim -f $(CROSSING_SELFTEST)/crossing.f --top crossing_tb --seed 1 > $(CROSSING_SELFTEST)/crossing.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q 'crossing_tb: FAIL' $(CROSSING_SELFTEST)/crossing.log; then \
+	  echo "PASS  crossing-selftest: $$(grep -m1 -o 'request performed.*' $(CROSSING_SELFTEST)/crossing.log)"; \
+	else echo "FAIL  crossing-selftest: the bench passed regs that ignores hclk_alive"; exit 1; fi
 
 build/unit/tile_data/done: tests/unit/tile_unit_gen.py model/humpback_model.py
 	rm -rf build/unit/tile_data
 	python3 tests/unit/tile_unit_gen.py build/unit/tile_data --seed 1 --model model/humpback_model.py
 	touch $@
 
-.PHONY: unit
+.PHONY: unit crossing-selftest
