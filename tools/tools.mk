@@ -35,9 +35,9 @@ $(REVISION_BUILD)/equiv/pass: $(REVISION_BUILD)/stamps/equiv.sha1
 	grep -o 'Verdict: .*' $(EQUIV_DIR)/run.log
 	touch $@
 
-# every run of the testbench, in four states
-sim-runs: build/sim/files.f
-	python3 scripts/run_bench.py --logs build/sim/runs \
-	  --command "poppy sim -f build/sim/files.f --timescale 1ns/1ps --top $(BENCH_TOP) --seed 1 --threads 4"
+# every run of the revision's testbench, in four states
+sim-runs: $(REVISION_BUILD)/sim/files.f
+	python3 scripts/run_bench.py --design $(DESIGN_JSON) --logs $(REVISION_BUILD)/sim/runs \
+	  --command "poppy sim -f $(REVISION_BUILD)/sim/files.f --timescale 1ns/1ps --top $(BENCH_TOP) --seed 1 --threads 4"
 
 .PHONY: sim-runs
