@@ -132,8 +132,12 @@ SCAN_CHAINS = $(LAYOUT_RESULTS)/scan_chains.tsv
 SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 CLOCK_TREE_CORNERS = slow typ fast
 
+# the final revision's srams, die, rows and pins must equal the base's
+OWN_CHECKS = scan-shift clock-tree xcheck floorplan-final power-sources-check \
+  $(if $(filter final,$(REVISION)),views-compare-macros)
+
 own-checks:
-	@failed=""; for check in scan-shift clock-tree xcheck floorplan-final power-sources-check; do \
+	@failed=""; for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; echo "own checks PASS"
