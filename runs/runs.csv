@@ -16,3 +16,4 @@ f05,sign-off,0.70,0.00,0.04,,0,977054
 signoff-1,sign-off,0.70,0.00,0.04,,0,977054
 signoff-2,sign-off,0.70,0.00,0.04,,0,977054
 e01,final,0.59,0.00,,,0,
+signoff-3,sign-off,0.59,0.00,0.03,,0,1061063
