@@ -80,10 +80,115 @@ The architecture plan was reviewed before design work by reviewers who had no pa
    * - S4
      - The final revision's isolated-level rule names zigzag positions, but alternate-scan blocks arrive in another order, so a zigzag reading needs about 28 levels of reorder storage.
      - moderate
-     - Position and neighbours are counted in each block's own transmission order, so three levels of look-ahead serve both scans.
-     - Final revision's bench and model (not built yet).
+     - Neighbours are counted in each block's own transmission order, so three levels of look-ahead serve both scans. The position test was later corrected to the zigzag position (F2).
+     - As F2.
    * - S5
      - After ``rst_n`` in mid-block, the VLD and VLC ends of the streams stay out of step with the engine, because the stream has no start marker.
      - serious
      - The chip resets the VLD and VLC ends of both streams together with ``rst_n``; each restarts at an item boundary (Integration notes, Resets).
      - Bench run ``resets``: ``rst_n`` in mid-traffic, then the streams restart.
+
+Final revision
+--------------
+
+The final revision changes the requantizer's architecture, so its part of the specification was reviewed in the same way before its RTL was written. F1 to F7 came from a reading of the first draft against the requirements. Two further readings of the revised draft, each with only the requirements and the specification, gave T1 to T11. The specification carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A table is 256 bits, so a rewrite takes eight AHB-Lite writes of about 14 ``clk`` cycles each, longer than one block. A block in that window takes old entries at some positions and new ones at others, depending on synchronizer phase, and an ``hresetn`` between the writes leaves a half-new table.
+     - serious
+     - Table writes are performed only while the engine is stopped; any other write gets ERROR and leaves the table unchanged. Rows in the interface's outcomes table.
+     - Final bench run ``offsets``: writes while running and while stopped.
+   * - F2
+     - Read by scan index, the rule zeroes levels that the requirement keeps: a lone +1 at alternate index 20 is raster (0, 3), zigzag position 6.
+     - serious
+     - The position test uses the coefficient's zigzag position in both scans. The neighbours are the levels before and after it in the block's transmission order, because the requirement budgets three cycles for a three-level look-ahead and zigzag neighbours of an alternate-scan block arrive up to 28 levels apart. The README lists this reading.
+     - Model tests and final bench run ``zeroing``: alternate indices 13, 14 and 20 to 22, and both scans' last positions.
+   * - F3
+     - The rule was undefined at the block's end and on which value it reads.
+     - serious
+     - Neighbours past index 63 count as zero and the last level flushes the look-ahead. The magnitude test reads the level after its limit. Mismatch control, the all-zero non-intra exception and the error see the levels after zeroing.
+     - Model tests and run ``zeroing``: isolated +1 and -1 at positions 61 to 63, a block whose only level is zeroed, and a weighting-matrix beat right behind it.
+   * - F4
+     - The outline was derived from whatever netlist is laid out, so the final netlist (about 8% more cell area) would grow the die to about 2109 x 1406 um and move every SRAM and pin.
+     - serious
+     - The RTL-freeze outline, SRAM places and pin segments are committed generated data that both revisions read. The final layout starts from the base's routed database. Only the region follows the netlist.
+     - Sign-off's frozen check (ports, pins, pin order, outline) and the macro comparison over both databases; the base placement rebuilt identical.
+   * - F5
+     - The tables had no register map.
+     - moderate
+     - INTRA_OFFSETS and INTER_OFFSETS at 0x100 and 0x120, eight 4-bit entries a word in raster order, reset to 8, read back as written. OFFSET is gone and 0x008 answers ERROR.
+     - Run ``offsets``: every entry of both tables, and 0x008.
+   * - F6
+     - The region's 65% counted the halos as rows. At 45% of its 384 um of rows it holds 146,500 um2, and 72,400 um2 of growth gives 67%, above the placement density.
+     - moderate
+     - The final region grows westward from the base's east edge to 60% of its rows, with no blockage.
+     - The final revision's placement run and the floorplan check.
+   * - F7
+     - The discarded value can exceed the 10-bit error: an intra block at scale 112 with weight 83 at (7, 7) and G = 800 there saturates at 511 and loses 288 or 289.
+     - moderate
+     - Zeroing follows the requirement and the error saturates as every error does. The specification gives the condition and the loss.
+     - Model test and run ``zeroing`` with that case.
+   * - T1
+     - The draft's alternate-scan examples were wrong: index 13 is raster (7, 0), zigzag position 35, and is zeroed when isolated, and index 22 is (0, 4), zigzag position 14.
+     - serious
+     - Examples corrected, with the first zeroable alternate index (11).
+     - As F2.
+   * - T2
+     - An inter block behind an intra macroblock leaves its first level hundreds of cycles after its last product, so a latency assertion on every inter block fails on a legal stream. The endpoints had no names.
+     - serious
+     - The latency runs from the last product (4 cycles after ``pred_ready``) to ``level_valid``, and is asserted on every inter block that the requantizer waits for, as in the base.
+     - The requantizer's assertion, in every final bench run.
+   * - T3
+     - With levels held in the look-ahead, it was open whether a block counts as requantized for STATUS idle, BLOCKS, the slot and a table write.
+     - moderate
+     - A block is requantized once its last level and error have left the look-ahead; that event drives all four.
+     - Run ``offsets``: a stop with blocks still in flight, then STATUS and a table write, which must get ERROR while STATUS shows them.
+   * - T4
+     - The outcome of a transfer that starts 2 to 7 ``hclk`` cycles after ``rst_n`` ends was not given.
+     - moderate
+     - Either ERROR with nothing written or normal completion, by clock phase.
+     - Run ``resets`` checks the first cycle (ERROR) and the 8th (completes); the window between allows either outcome and is not tested further.
+   * - T5
+     - The region was given as 424 um high and computed with 384 um of rows.
+     - moderate
+     - The specification gives the base region's box and its rows; the final region's box is printed by its outline step.
+     - Floorplan check.
+   * - T6
+     - 54,032 cells against the requirements' 29,000 was not explained.
+     - moderate
+     - The specification gives the reason (no adder cells, 16 multipliers take about 21,700 cells).
+     - Synthesis records.
+   * - T7
+     - The final layout needs the base's routed database, which CI does not build.
+     - moderate
+     - No change. CI runs the base flow to placement and the final revision's function checks; ``make signoff`` builds the base and then the final revision from a clean checkout.
+     - ``make signoff`` run records.
+   * - T8
+     - The core area did not follow from the die and the insets.
+     - minor
+     - The snapped core (4,268 sites, 361 rows) is stated.
+     - None needed.
+   * - T9
+     - "o = 8 rounds to the nearest level" is false for non-intra blocks near zero.
+     - minor
+     - Non-intra levels are stated to be truncated, with MPEG-2's dead zone.
+     - Model tests of the base rounding.
+   * - T10
+     - The saturation example omitted o, the loss bound was too narrow, the mismatch sum was not said to run over F', and INTRA_OFFSETS (0, 0) has no effect.
+     - minor
+     - Stated, with the bound D > 131,072 / (32 - c).
+     - Model test of F7.
+   * - T11
+     - "Every level leaves three cycles later" conflicted with the flush and with stalls.
+     - minor
+     - The look-ahead moves one level a cycle and drains at the block's end.
+     - Run ``zeroing``.
