@@ -1,7 +1,123 @@
 Integration notes
 =================
 
-Humpback-tr is delivered as a hard block with GDS, LEF, Liberty for the slow, typical and fast corners, a gate-level netlist, SPEF and its SDC. The chip places four engines and balances their clock trees against the VLD, the VLC encoder and each other.
+Humpback-tr is delivered as a hard block in two revisions, base and final, which share one outline, one set of pin positions and one SRAM placement. The chip places four engines and balances their clock trees against the VLD, the VLC encoder and each other. Figures name the sign-off run that gave them (runs/ keeps the records): the base revision's come from signoff-2, the final revision's from signoff-3.
+
+Views
+-----
+
+``make views`` builds the views of each revision from its signed-off layout into ``build/views/base`` and ``build/views/final``. They are built, not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``humpback_tr.gds``
+     - the layout, merged with the SRAMs' layouts
+   * - ``humpback_tr.lef``
+     - abstract: outline, signal pins on their layers and edges, obstructions on Metal1 to Metal5, supply pins on TopMetal1, nothing on TopMetal2
+   * - ``humpback_tr_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
+     - timing models, each written with its corner alone and from constraints without a driving cell
+   * - ``humpback_tr.v``, ``humpback_tr.pg.v``
+     - gate-level netlist, and the same with supply connections for the chip's LVS
+   * - ``humpback_tr_CORNER.spef``
+     - parasitics of each corner, as sign-off extracted them
+   * - ``humpback_tr.func.sdc``, ``humpback_tr.shift.sdc``
+     - the constraints by mode, standing alone, with the port budgets that sign-off timed
+
+``make views-check`` compares the two revisions' abstracts and SRAM places and checks each timing model against the layout's own port timing at its corner.
+
+Outline, pins and layers
+------------------------
+
+Both revisions are 2058.3 x 1372.2 um. The pins are on the die edge, in the same places in both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - span (um from the die's origin)
+   * - west
+     - ``vld_*`` and ``ahb_*`` (153 pins)
+     - Metal3
+     - y 468.9 to 975.8
+   * - east
+     - ``vlc_*`` (66 pins)
+     - Metal3
+     - y 142.56 to 526.86
+   * - north
+     - ``dram_*`` (213 pins)
+     - Metal2
+     - x 621.28 to 1436.96
+   * - south
+     - ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` (22 pins)
+     - Metal2
+     - x 621.28 to 1436.96
+
+The block routes signals on Metal2 to Metal5 and its grid on Metal5 and TopMetal1. The chip may route over the block only on TopMetal2.
+
+Clocks
+------
+
+``clk`` (118 MHz) and ``hclk`` (75 MHz) are asynchronous. Port budgets count from the mean arrival of the block's own clock at its registers. In scan shift both clocks run at 25 MHz and are timed together. The chip balances its tree against these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - corner
+     - base (signoff-2)
+     - final (signoff-3)
+   * - ``clk`` insertion delay, mean at the registers (sign-off)
+     - slow / typical / fast
+     - 1.599 / 1.023 / 0.691 ns
+     - 1.517 / 0.969 / 0.659 ns
+   * - ``clk`` insertion delay, latest of every sink with the SRAM clock pins (own check)
+     - slow / typical / fast
+     - 1.777 / 1.165 / 0.807 ns
+     - 1.815 / 1.206 / 0.847 ns
+   * - ``clk`` skew over the same sinks (own check)
+     - slow / typical / fast
+     - 0.309 / 0.229 / 0.174 ns
+     - 0.395 / 0.301 / 0.232 ns
+   * - ``hclk`` insertion delay, mean at the registers (sign-off)
+     - slow / typical / fast
+     - 0.792 / 0.521 / 0.363 ns
+     - 0.685 / 0.434 / 0.295 ns
+
+The limits are 2.7 ns of insertion delay and 0.6 ns of skew.
+
+Port budgets
+------------
+
+Inputs and outputs are timed with a ``sg13g2_buf_2`` driving each input and 20 fF on each output, against these external delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay
+   * - ``vld_*``
+     - ``clk``
+     - 3.4 ns
+   * - ``vlc_*``
+     - ``clk``
+     - 3.8 ns
+   * - ``dram_*``
+     - ``clk``
+     - 4.6 ns
+   * - ``ahb_*``, ``hresetn`` (input only)
+     - ``hclk``
+     - 5.3 ns
+   * - ``scan_*``
+     - ``clk`` and ``hclk``
+     - 25% of the period
+
+The same budgets hold in scan shift for the functional ports. ``rst_n`` is asserted asynchronously and released through the block's synchronizer, and its paths are bounded at 8 ns.
 
 Resets
 ------
@@ -12,11 +128,6 @@ Resets
 
 After ``rst_n`` the weighting tables hold the ISO/IEC 13818-2 defaults and every register its reset value. The shift-matrix store keeps its contents, which are undefined after power-up, so software loads it before the first run.
 
-Clocks
-------
-
-``clk`` (118 MHz) and ``hclk`` (75 MHz) are asynchronous. Port budgets count from the mean arrival of the block's own clock at its registers, and the block's insertion delay is at most 2.7 ns with a skew of at most 0.6 ns, so the chip can balance its tree against the neighbours. In scan shift both clocks run at 25 MHz and are timed together.
-
 Error frames
 ------------
 
@@ -25,4 +136,14 @@ Software allocates four error frames for each program, 1 MiB each, and writes th
 Power
 -----
 
-The block's supply pins are TopMetal1 vertical straps. The chip's TopMetal2 straps cross them and feed the block at the crossings; the static IR drop figures assume a TopMetal2 pitch of at most 100 um across the block. The block's share of the chip's IR-drop budget is 2% per rail, measured from those crossings.
+The block's supply pins are TopMetal1 vertical straps, 5 um wide and 100 um apart for each net over the full height (20 for VDD, 21 for VSS). The chip's TopMetal2 straps cross them and feed the block at the crossings. The static IR drop figures assume horizontal TopMetal2 straps at a pitch of 100 um across the block (14 crossings a strap). The block's share of the chip's IR-drop budget is 2% per rail, measured from those crossings. On the workload the block draws 76.5 mW (base, signoff-2) and 81.4 mW (final, signoff-3), and its worst drop is 0.074% (0.88 mV) in both.
+
+Scan
+----
+
+Scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, balanced within 0.2%: 935 and 934 flip-flops in the base revision, 1,027 and 1,026 in the final one. ``test_mode`` takes every reset pin past the reset synchronizers, and ``scan_en`` selects the scan inputs and opens the tile's clock gate. Chain 7 starts with the 91 ``hclk`` flip-flops and reaches its ``clk`` flip-flops through a lockup latch (``scan_lockup_latch``), so both clocks must come from one tester source in shift. Shift runs at 25 MHz. No chain ends on a synchronizer's first stage.
+
+Offset tables (final revision)
+------------------------------
+
+Software programs the offset tables only while the engine is stopped: it clears CTRL run, waits for STATUS idle, writes the eight words of INTRA_OFFSETS (0x100) and of INTER_OFFSETS (0x120), and sets run again. A write at any other time gets an ERROR response and changes nothing, and a read is always served. After ``rst_n`` every entry is 8, which rounds as the base revision's reset OFFSET does. OFFSET at 0x008 is gone in the final revision and answers ERROR (Humpback-tr interface, Final revision).
