@@ -14,6 +14,13 @@ import sys
 # that and stays far below the 250 ps setup uncertainty of the clocks.
 TOLERANCE_NS = 0.010
 
+# A model collapses every path to a port into one arc per edge and keeps the extreme one, so on
+# outputs that gather several registers through one gate (dram_rd_rsp_ready, dram_wr_data_last)
+# it can be earlier for early arcs and later for late arcs than the layout's own timing, by up to
+# 118 ps at slow on the base layout. That side is safe for the chip. It is listed, and fails only
+# beyond the 250 ps setup uncertainty, which it would take from the chip's own paths.
+PESSIMISM_NS = 0.250
+
 SETUP_ROLES = {"setup", "recovery"}
 HOLD_ROLES = {"hold", "removal"}
 
@@ -310,7 +317,8 @@ def compare(model, layout, tolerance):
         safe = difference < 0 if arc == "clock_to_output_early" else difference > 0
         rows.append({"port": port, "arc": arc, "edge": edge, "clock": clock, "model": model_value,
                      "layout": layout_value, "difference": difference, "detail": detail,
-                     "verdict": "ok" if abs(difference) <= tolerance else "FAIL",
+                     "verdict": "ok" if abs(difference) <= tolerance
+                     else "safe" if safe and abs(difference) <= PESSIMISM_NS else "FAIL",
                      "side": "pessimistic" if safe else "optimistic"})
     return rows
 
@@ -367,14 +375,18 @@ def main():
         worst = max(measured, key=lambda row: abs(row["difference"]), default=None)
         mean = sum(row["difference"] for row in measured) / len(measured) if measured else math.nan
         beyond = sum(row["verdict"] != "ok" for row in group)
-        optimistic = sum(row["verdict"] != "ok" and row.get("side") != "pessimistic" for row in group)
+        optimistic = sum(row["verdict"] == "FAIL" and row.get("side") != "pessimistic" for row in group)
         worst_text = f"{1000 * worst['difference']:9.2f}" if worst else f"{'-':>9s}"
         print(f"{arc:24s} {len(group):5d} {worst_text} {1000 * mean:8.2f} {beyond:6d} {optimistic:10d}  "
               f"{worst['port'] + ' ' + worst['edge'] if worst else '-'}")
     for port, edge, side, end in layout["unclocked"]:
         print(f"not compared: {port} {edge} ({side}) reaches {end} under a path delay bound, which the model does not carry")
 
-    failed = [row for row in rows if row["verdict"] != "ok"]
+    listed = [row for row in rows if row["verdict"] == "safe"]
+    if listed:
+        print(f"beyond tolerance on the safe side, within {1000 * PESSIMISM_NS:.0f} ps:")
+        write_table(listed, sys.stdout)
+    failed = [row for row in rows if row["verdict"] not in ("ok", "safe")]
     if failed:
         print("beyond tolerance or missing:")
         write_table(failed[:40], sys.stdout)

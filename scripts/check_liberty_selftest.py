@@ -11,8 +11,8 @@ CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_liberty.
 SHIFT_NS = 0.05
 
 
-def shifted(text, pin, timing_type, table, early=False):
-    """Every value of one table of one timing group, SHIFT_NS later."""
+def shifted(text, pin, timing_type, table, early=False, amount=SHIFT_NS):
+    """Every value of one table of one timing group, moved by amount."""
     match = re.search(r'^\s*pin\("?' + re.escape(pin) + r'"?\)\s*\{', text, re.M)
     if not match:
         raise SystemExit(f"selftest: no pin {pin}")
@@ -28,7 +28,7 @@ def shifted(text, pin, timing_type, table, early=False):
     values = re.compile(table + r"\([^)]*\)\s*\{\s*values\((.*?)\);", re.S).search(text, group.start(), group.end())
     if not values:
         raise SystemExit(f"selftest: no {table} in the {timing_type} group of {pin}")
-    new = re.sub(r"-?\d+\.?\d*(?:e-?\d+)?", lambda number: f"{float(number.group(0)) + SHIFT_NS:.5f}", values.group(1))
+    new = re.sub(r"-?\d+\.?\d*(?:e-?\d+)?", lambda number: f"{float(number.group(0)) + amount:.5f}", values.group(1))
     return text[:values.start(1)] + new + text[values.end(1):]
 
 
@@ -57,15 +57,18 @@ def main():
     run(args.liberty, args.layout, original)
     before = verdicts(original)
 
+    # each change makes the model optimistic, except the last, which makes it far too pessimistic
     cases = [
-        ("setup of vld_valid, rising data", ("vld_valid", "setup", "rise", "clk"),
-         lambda text: shifted(text, "vld_valid", "setup_rising", "rise_constraint")),
-        ("hold of ahb_addr[3], falling data", ("ahb_addr[3]", "hold", "fall", "hclk"),
-         lambda text: shifted(text, "ahb_addr[3]", "hold_rising", "fall_constraint")),
-        ("late clock to vld_ready, rising", ("vld_ready", "clock_to_output_late", "rise", "clk"),
-         lambda text: shifted(text, "vld_ready", "rising_edge", "cell_rise")),
-        ("early clock to vlc_valid, falling", ("vlc_valid", "clock_to_output_early", "fall", "clk"),
+        ("setup of vld_valid, rising data, 50 ps smaller", ("vld_valid", "setup", "rise", "clk"),
+         lambda text: shifted(text, "vld_valid", "setup_rising", "rise_constraint", amount=-SHIFT_NS)),
+        ("hold of ahb_addr[3], falling data, 50 ps smaller", ("ahb_addr[3]", "hold", "fall", "hclk"),
+         lambda text: shifted(text, "ahb_addr[3]", "hold_rising", "fall_constraint", amount=-SHIFT_NS)),
+        ("late clock to vld_ready, rising, 50 ps earlier", ("vld_ready", "clock_to_output_late", "rise", "clk"),
+         lambda text: shifted(text, "vld_ready", "rising_edge", "cell_rise", amount=-SHIFT_NS)),
+        ("early clock to vlc_valid, falling, 50 ps later", ("vlc_valid", "clock_to_output_early", "fall", "clk"),
          lambda text: shifted(text, "vlc_valid", "rising_edge", "cell_fall", early=True)),
+        ("setup of vld_valid, rising data, 300 ps larger", ("vld_valid", "setup", "rise", "clk"),
+         lambda text: shifted(text, "vld_valid", "setup_rising", "rise_constraint", amount=0.3)),
     ]
     failures = 0
     copy = os.path.join(args.work, "model_copy.lib")
@@ -81,7 +84,7 @@ def main():
         after = verdicts(report) if os.path.exists(report) else {}
         found = result.returncode != 0 and after.get(arc) == "FAIL"
         failures += not found
-        print(f"{'ok' if found else 'WRONG':5s} {name} {SHIFT_NS * 1000:.0f} ps later: {after.get(arc, 'not reported')}, "
+        print(f"{'ok' if found else 'WRONG':5s} {name}: {after.get(arc, 'not reported')}, "
               f"exit {result.returncode}")
 
     result = run(args.liberty, os.path.join(args.work, "no_such_table.tsv"), report)
