@@ -8,7 +8,7 @@ The specification, the interface, the integration notes and the design review ar
 
 ## Targets and results
 
-Base figures come from the whole sign-off run recorded in runs/signoff-2.rst (commit 7644acc), final figures from runs/signoff-3.rst (layout of commit 8119888, bench figures from the function run at commit 45c93a2), unless the row names another run.
+Figures come from the whole sign-off run of both revisions recorded in runs/signoff-4.rst (clean checkout of commit 45c93a2), unless the row names another run.
 
 | target | limit | base | final |
 | --- | --- | --- | --- |
@@ -26,7 +26,7 @@ Base figures come from the whole sign-off run recorded in runs/signoff-2.rst (co
 | pins, macro orientation, routing layers, scan chains (own checks) | as specified | pass, chains 935/934 | pass, chains 1,027/1,026 |
 | DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 |
 | coverage, lines and branches | 90% | 99.1%, 98.7% | 99.1%, 98.8% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (function run at ec8b7ca) | 28 of 30, 19 of 20 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | cells (synthesized; planned about 29,000, ceiling 58,000) | 58,000 | 54,032 | 57,720 |
 
 The block is flat, so no flat timing across a hierarchy applies.
@@ -35,7 +35,7 @@ The block is flat, so no flat timing across a hierarchy applies.
 
 The base revision is signed off: `make signoff` from a clean checkout of commit 7644acc gave SIGNOFF PASS and every own check passed (runs/signoff-2.rst). RTL freeze is declared at commit 4ba216d, and rtl/ has not changed since.
 
-The final revision is built as an ECO on the frozen base (eco/final.patch, applied to a copy by `make final-src`) and laid out in the base's routed database. Its first whole sign-off run (runs/signoff-3.rst) passed every layout, timing, decks and function check, the frozen check against the base and all own checks; it failed only gate-level simulation, because the bench's run list changed during the run, and the record check, which had no row for the final configuration yet. The final revision is therefore not yet signed off. A `make signoff SIGNOFF_ARGS="--record"` run of both revisions from a clean checkout of commit 45c93a2, followed by `signoff run --release` of both configurations, was started and its result is not recorded here. Release 1.0 is not declared.
+The final revision is built as an ECO on the frozen base (eco/final.patch, applied to a copy by `make final-src`) and laid out in the base's routed database. `make signoff` from a clean checkout of commit 45c93a2 gave SIGNOFF PASS for both revisions in one run, with every own check of each passing (runs/signoff-4.rst), so both revisions are signed off in one outline with identical pins and SRAM places. `signoff run --release` of both configurations has not finished a run yet, so release 1.0 is not declared.
 
 ## Readings, weaknesses and unmet items
 
