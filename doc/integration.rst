@@ -26,7 +26,7 @@ Views
    * - ``humpback_tr.func.sdc``, ``humpback_tr.shift.sdc``
      - the constraints by mode, standing alone, with the port budgets that sign-off timed
 
-``make views-check`` compares the two revisions' abstracts and SRAM places and checks each timing model against the layout's own port timing at its corner.
+``make views-check`` compares the two revisions' abstracts and SRAM places, checks each timing model against the layout's own port timing at its corner, and routes each abstract as a chip would: the block alone in a die with a 40.32 um margin, a port on the die's edge facing each of the 454 signal pins, every net routed in detail by the layout tool, once with the platform's tracks and once with the block's own (0.48 um by 0.42 um on Metal1 to Metal5). The abstract's obstructions cover Metal1 to Metal5 up to the block's edge and overlap the pins, so a pin is reached only from outside the block, on its own layer. In the views built from the signoff-4 layouts both revisions routed all 454 nets with an empty violation report with either set of tracks; the same check fails on a copy of the abstract with one pin moved 5.04 um inside the block, where the router finds no access point.
 
 Outline, pins and layers
 ------------------------

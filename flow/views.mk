@@ -28,7 +28,7 @@ views_run = $(LAYOUT_FLOW) run NUM_CORES=$(VIEWS_THREADS) FLOW_VARIANT=$(VIEWS_R
   RUN_SCRIPT=$(abspath flow/$(1)) RUN_LOG_NAME_STEM=$(2) VIEWS_DATABASE=$(VIEWS_RESULTS)/6_final.odb $(3)
 
 .PHONY: views views-base views-final views-revision views-check views-check-liberty
-.PHONY: views-compare-macros views-compare-abstracts views-check-selftest
+.PHONY: views-compare-macros views-compare-abstracts views-check-selftest views-check-access
 
 views:
 	@if [ -z "$(VIEWS_BUILT)" ]; then echo "views: no revision has a final database"; exit 1; fi
@@ -110,11 +110,32 @@ views-compare-macros:
 views-compare-abstracts:
 	python3 scripts/compare_abstracts.py build/views/base/humpback_tr.lef build/views/final/humpback_tr.lef
 
+# the chip's router on the abstract: a port facing each signal pin, every net routed in detail,
+# with the platform's tracks and with the block's own; $(1) LEF, $(2) tracks, $(3) output stem
+VIEWS_ACCESS_TRACKS_platform = $(LAYOUT_PLATFORM)/make_tracks.tcl
+VIEWS_ACCESS_TRACKS_block = flow/tracks.tcl
+views_access = rm -f $(3).tsv $(3).drc; \
+  $(call views_run,views_access.tcl,$(notdir $(3)),VIEWS_ACCESS_LEF=$(abspath $(1)) \
+    VIEWS_ACCESS_TRACKS=$(abspath $(2)) VIEWS_ACCESS_DRC=$(abspath $(3)).drc VIEWS_ACCESS_RESULT=$(abspath $(3)).tsv) \
+    > $(3).log 2>&1; \
+  python3 scripts/check_access.py --lef $(1) --result $(3).tsv --drc $(3).drc --label "$(4)"
+
+views-check-access: $(VIEWS)/humpback_tr.lef
+	@mkdir -p $(VIEWS_WORK)
+	@status=0; \
+	{ $(call views_access,$<,$(VIEWS_ACCESS_TRACKS_platform),$(VIEWS_WORK)/access_platform,$(VIEWS_REVISION)$(comma) platform tracks); } \
+	  || status=1; \
+	{ $(call views_access,$<,$(VIEWS_ACCESS_TRACKS_block),$(VIEWS_WORK)/access_block,$(VIEWS_REVISION)$(comma) block tracks); } \
+	  || status=1; \
+	exit $$status
+
 views-check:
 	@failed=""; \
 	for revision in $(or $(VIEWS_BUILT),base); do \
 	  echo "== check-liberty $$revision"; \
 	  $(MAKE) --no-print-directory views-check-liberty VIEWS_REVISION=$$revision || failed="$$failed check-liberty-$$revision"; \
+	  echo "== check-access $$revision"; \
+	  $(MAKE) --no-print-directory views-check-access VIEWS_REVISION=$$revision || failed="$$failed check-access-$$revision"; \
 	done; \
 	for check in compare-macros compare-abstracts; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory views-$$check || failed="$$failed $$check"; \
@@ -138,4 +159,14 @@ views-check-selftest:
 	python3 scripts/check_liberty_selftest.py --liberty build/views/base/humpback_tr_$(VIEWS_SELFTEST_CORNER).lib \
 	  --layout build/views_work/base/ports_$(VIEWS_SELFTEST_CORNER).tsv --sdc $(VIEWS_SIGNOFF_SDC) --work $(VIEWS_SELFTEST) \
 	  || failed="$$failed check-liberty"; \
+	$(MAKE) --no-print-directory views-check-access VIEWS_REVISION=base > $(VIEWS_SELFTEST)/access_good.txt 2>&1; \
+	python3 scripts/check_access_selftest.py pin-inside --lef build/views/base/humpback_tr.lef \
+	  --out $(VIEWS_SELFTEST)/pin_inside.lef || failed="$$failed check-access"; \
+	{ $(call views_access,$(VIEWS_SELFTEST)/pin_inside.lef,$(VIEWS_ACCESS_TRACKS_platform),$(VIEWS_SELFTEST)/access_pin_inside,pin inside); } \
+	  > /dev/null; \
+	python3 scripts/check_access_selftest.py cases --lef build/views/base/humpback_tr.lef \
+	  --result build/views_work/base/access_platform.tsv --drc build/views_work/base/access_platform.drc \
+	  --work $(VIEWS_SELFTEST) --inside-lef $(VIEWS_SELFTEST)/pin_inside.lef \
+	  --inside-result $(VIEWS_SELFTEST)/access_pin_inside.tsv --inside-drc $(VIEWS_SELFTEST)/access_pin_inside.drc \
+	  || failed="$$failed check-access"; \
 	if [ -n "$$failed" ]; then echo "views self-tests FAIL:$$failed"; exit 1; fi; echo "views self-tests PASS"
