@@ -59,6 +59,8 @@ Both revisions are 2058.3 x 1372.2 um. The pins are on the die edge, in the same
 
 The block routes signals on Metal2 to Metal5 and its grid on Metal5 and TopMetal1. The chip may route over the block only on TopMetal2.
 
+The abstract carries antenna figures for every signal pin, as the layout tool wrote them: each input the gate area that it drives (202 inputs; 57 in the base and 54 in the final revision also the diffusion area of a diode that the block placed) and each output the diffusion area of its driver (251 outputs), so that the chip's antenna check and repair see the block's side of each net. ``ahb_trans[0]`` has none: the block decodes a transfer from ``ahb_trans[1]`` alone (IDLE and BUSY both hold it low), so that input drives nothing in either revision. The counts are those of the abstracts built from the signoff-4 layouts.
+
 Clocks
 ------
 
