@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Humpback-tr is delivered as a hard block in two revisions, base and final, which share one outline, one set of pin positions and one SRAM placement. The chip places four engines and balances their clock trees against the VLD, the VLC encoder and each other. Figures name the sign-off run that gave them (runs/ keeps the records): the base revision's come from signoff-2, the final revision's from signoff-3.
+Humpback-tr is delivered as a hard block in two revisions, base and final, which share one outline, one set of pin positions and one SRAM placement. The chip places four engines and balances their clock trees against the VLD, the VLC encoder and each other. Figures name the sign-off run that gave them (runs/ keeps the records): the base revision's come from signoff-2, the final revision's from signoff-3. The release run release-1 (commit d336e86) reproduced every one of them on both revisions, and its layouts are the ones from which release 1.0's views are built.
 
 Views
 -----
@@ -26,7 +26,7 @@ Views
    * - ``humpback_tr.func.sdc``, ``humpback_tr.shift.sdc``
      - the constraints by mode, standing alone, with the port budgets that sign-off timed
 
-``make views-check`` compares the two revisions' abstracts and SRAM places, checks each timing model against the layout's own port timing at its corner, and routes each abstract as a chip would: the block alone in a die with a 40.32 um margin, a port on the die's edge facing each of the 454 signal pins, every net routed in detail by the layout tool, once with the platform's tracks and once with the block's own (0.48 um by 0.42 um on Metal1 to Metal5). The abstract's obstructions cover Metal1 to Metal5 up to the block's edge and overlap the pins, so a pin is reached only from outside the block, on its own layer. In the views built from the signoff-4 layouts both revisions routed all 454 nets with an empty violation report with either set of tracks; the same check fails on a copy of the abstract with one pin moved 5.04 um inside the block, where the router finds no access point.
+``make views-check`` compares the two revisions' abstracts and SRAM places, checks each timing model against the layout's own port timing at its corner, and routes each abstract as a chip would: the block alone in a die with a 40.32 um margin, a port on the die's edge facing each of the 454 signal pins, every net routed in detail by the layout tool, once with the platform's tracks and once with the block's own (0.48 um by 0.42 um on Metal1 to Metal5). The abstract's obstructions cover Metal1 to Metal5 up to the block's edge and overlap the pins, so a pin is reached only from outside the block, on its own layer. In the views built in release-1 both revisions routed all 454 nets with an empty violation report with either set of tracks; the same check fails on a copy of the abstract with one pin moved 5.04 um inside the block, where the router finds no access point.
 
 Outline, pins and layers
 ------------------------
@@ -59,7 +59,7 @@ Both revisions are 2058.3 x 1372.2 um. The pins are on the die edge, in the same
 
 The block routes signals on Metal2 to Metal5 and its grid on Metal5 and TopMetal1. The chip may route over the block only on TopMetal2.
 
-The abstract carries antenna figures for every signal pin, as the layout tool wrote them: each input the gate area that it drives (202 inputs; 57 in the base and 54 in the final revision also the diffusion area of a diode that the block placed) and each output the diffusion area of its driver (251 outputs), so that the chip's antenna check and repair see the block's side of each net. ``ahb_trans[0]`` has none: the block decodes a transfer from ``ahb_trans[1]`` alone (IDLE and BUSY both hold it low), so that input drives nothing in either revision. The counts are those of the abstracts built from the signoff-4 layouts.
+The abstract carries antenna figures for every signal pin, as the layout tool wrote them: each input the gate area that it drives (202 inputs; 57 in the base and 54 in the final revision also the diffusion area of a diode that the block placed) and each output the diffusion area of its driver (251 outputs), so that the chip's antenna check and repair see the block's side of each net. ``ahb_trans[0]`` has none: the block decodes a transfer from ``ahb_trans[1]`` alone (IDLE and BUSY both hold it low), so that input drives nothing in either revision. The counts are those of the abstracts built in release-1.
 
 Clocks
 ------

@@ -19,3 +19,5 @@ e01,final,0.59,0.00,,,0,
 signoff-3,sign-off,0.59,0.00,0.03,,0,1061063
 signoff-4 base,sign-off,0.70,0.00,0.04,,0,977054
 signoff-4 final,sign-off,0.59,0.00,0.03,,0,1061063
+release-1 base,sign-off,0.70,0.00,0.04,,0,977054
+release-1 final,sign-off,0.59,0.00,0.03,,0,1061063

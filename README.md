@@ -8,7 +8,7 @@ The specification, the interface, the integration notes and the design review ar
 
 ## Targets and results
 
-Figures come from the whole sign-off run of both revisions recorded in runs/signoff-4.rst (clean checkout of commit 45c93a2), unless the row names another run.
+Figures come from the release run of both revisions recorded in runs/release-1.rst (`make signoff` with the release bars, clean checkout of commit d336e86), unless the row names another run. The whole sign-off run signoff-4 (clean checkout of commit 45c93a2, runs/signoff-4.rst) gave the same figures.
 
 | target | limit | base | final |
 | --- | --- | --- | --- |
@@ -33,9 +33,11 @@ The block is flat, so no flat timing across a hierarchy applies.
 
 ## Status
 
+**Release 1.0** is commit d336e86 with the commit that records it (tag `v1.0`, which adds only runs/release-1.rst and documentation). From a fresh clone of d336e86 with an empty HOME, `make signoff SIGNOFF_ARGS="--release -j 7"` gave SIGNOFF PASS for both configurations with the release bars, nothing open, and every own check of each passed, in 23 minutes; separate `--record` runs left runs/signoff.csv unchanged, and the views of both revisions and all their checks and self-tests passed (runs/release-1.rst).
+
 The base revision is signed off: `make signoff` from a clean checkout of commit 7644acc gave SIGNOFF PASS and every own check passed (runs/signoff-2.rst). RTL freeze is declared at commit 4ba216d, and rtl/ has not changed since.
 
-The final revision is built as an ECO on the frozen base (eco/final.patch, applied to a copy by `make final-src`) and laid out in the base's routed database. `make signoff` from a clean checkout of commit 45c93a2 gave SIGNOFF PASS for both revisions in one run, with every own check of each passing (runs/signoff-4.rst), so both revisions are signed off in one outline with identical pins and SRAM places. `signoff run --release` of both configurations has not finished a run yet, so release 1.0 is not declared.
+The final revision is built as an ECO on the frozen base (eco/final.patch, applied to a copy by `make final-src`) and laid out in the base's routed database. `make signoff` from a clean checkout of commit 45c93a2 gave SIGNOFF PASS for both revisions in one run, with every own check of each passing (runs/signoff-4.rst), so both revisions are signed off in one outline with identical pins and SRAM places. The release run of d336e86 confirmed both (release-1).
 
 ## Readings, weaknesses and unmet items
 
@@ -43,7 +45,7 @@ The final revision is built as an ECO on the frozen base (eco/final.patch, appli
 - Mutant survivors that no test reaches: bit 0 of the error saturation compare (flipping it never crosses the 511/512 boundary, checked over all 16,384 values), fetch idle's write-queue term (redundant: a k-induction proof over fetch shows that queued write data implies a counted drain), the bottom-right written flag set early (base only: the flag is always set 29 cycles before its first read), and the clock gate's test enable inverted (only the tile's clock gating changes). Each got a port-visible test, which catches a nearby faulty copy but cannot catch the equivalent mutant.
 - Equivalence of the final netlists with the RTL rests on proof for all but 460 of about 27,000 compare points; those 460, most of them in the dequantizer's step products, rest on 20,000 random cycles.
 - The timing models are checked against the layout's own port timing at each corner within 15 ps (`make views-check`); the tolerance was widened from 10 ps after the final layout's AHB-Lite setup arcs differed by up to 12.5 ps. Arcs on the safe side beyond that, up to 118 ps on `dram_rd_rsp_ready` and `dram_wr_data_last`, are listed by the check and allowed up to 250 ps. The comparison leaves out clock-tree latency, minimum period and pulse width, pin capacitances and limits, and scan shift mode.
-- The LEF abstract keeps the layout tool's full obstructions on Metal1 to Metal5, which overlap the edge pins. `make views-check` routes a port to each of the 454 signal pins of each revision's abstract with the layout tool's router, with the platform's tracks and with the block's own, and needs every net routed and no violation; both revisions passed on the views of the signoff-4 layouts. A router that does not enter a pin through the obstruction at the block's edge was not tried, and the abstract has no cut-outs around the pins.
+- The LEF abstract keeps the layout tool's full obstructions on Metal1 to Metal5, which overlap the edge pins. `make views-check` routes a port to each of the 454 signal pins of each revision's abstract with the layout tool's router, with the platform's tracks and with the block's own, and needs every net routed and no violation; both revisions passed on the views built in release-1. A router that does not enter a pin through the obstruction at the block's edge was not tried, and the abstract has no cut-outs around the pins.
 - An AHB-Lite transfer in the first cycle after `rst_n` ends gets ERROR, as specified; from the 8th `hclk` cycle it completes, and between the two either outcome is allowed.
 
 signoff/pending has no open item.
