@@ -1,22 +1,29 @@
-FINAL_SRC := build/final/src
 FINAL_COPIED := rtl tb tests/cases
-FINAL_PATCHES := $(sort $(wildcard eco/*.patch))
+
+# a copy of the base sources with patches applied in order
+define patched_copy
+	rm -rf $(1)
+	mkdir -p $(1)/tests
+	cp -r rtl tb $(1)/
+	cp -r tests/cases $(1)/tests/
+	@for patch in $(2); do \
+	  echo "patch $$patch"; \
+	  patch -d $(1) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch \
+	    || { echo "$$patch does not apply to $(1)"; exit 1; }; \
+	done
+	touch $@
+endef
+
+# the final revision; each later patch is named by its own revision, never picked up here
+FINAL_SRC := build/final/src
+FINAL_PATCHES := eco/final.patch
 
 # the copy is made again only when a copied file or a patch changes its content
 build/final/stamps/src.sha1: FORCE
 	$(call content_stamp,$(FINAL_COPIED) $(FINAL_PATCHES),$(sort $(shell find $(FINAL_COPIED) -type f)) $(FINAL_PATCHES))
 
 $(FINAL_SRC)/.patched: build/final/stamps/src.sha1
-	rm -rf $(FINAL_SRC)
-	mkdir -p $(FINAL_SRC)/tests
-	cp -r rtl tb $(FINAL_SRC)/
-	cp -r tests/cases $(FINAL_SRC)/tests/
-	@for patch in $(FINAL_PATCHES); do \
-	  echo "patch $$patch"; \
-	  patch -d $(FINAL_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch \
-	    || { echo "$$patch does not apply to the base sources"; exit 1; }; \
-	done
-	touch $@
+	$(call patched_copy,$(FINAL_SRC),$(FINAL_PATCHES))
 
 final-src: $(FINAL_SRC)/.patched
 
@@ -35,4 +42,24 @@ build/final/sim/files.f: FORCE
 final-sim:
 	$(MAKE) --no-print-directory REVISION=final final-src sim-runs
 
-.PHONY: final-src final-cases final-sim
+# ECO 1: the final revision's sources with eco/final_eco1.patch on top
+FINAL_ECO1_SRC := build/final_eco1/src
+FINAL_ECO1_PATCHES := eco/final.patch eco/final_eco1.patch
+
+build/final_eco1/stamps/src.sha1: FORCE
+	$(call content_stamp,$(FINAL_COPIED) $(FINAL_ECO1_PATCHES),$(sort $(shell find $(FINAL_COPIED) -type f)) $(FINAL_ECO1_PATCHES))
+
+$(FINAL_ECO1_SRC)/.patched: build/final_eco1/stamps/src.sha1
+	$(call patched_copy,$(FINAL_ECO1_SRC),$(FINAL_ECO1_PATCHES))
+
+final_eco1-src: $(FINAL_ECO1_SRC)/.patched
+
+build/final_eco1/sim/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' +define+FUNCTIONAL $(addprefix +incdir+,$(BENCH_INC)) $(RTL) $(SIM_MODELS) $(BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+final_eco1-sim:
+	$(MAKE) --no-print-directory REVISION=final_eco1 final_eco1-src sim-runs
+
+.PHONY: final-src final-cases final-sim final_eco1-src final_eco1-sim
