@@ -4,8 +4,9 @@ EQUIV_VERSION := $(shell eqcheck --version)
 CELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIBS = $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-# synthesis; the final revision's sources are made first
-$(REVISION_BUILD)/stamps/synth.sha1: FORCE $(if $(filter final,$(REVISION)),final-src)
+# synthesis; a patched revision's sources are made first
+$(REVISION_BUILD)/stamps/synth.sha1: FORCE $(if $(filter final,$(REVISION)),final-src) \
+  $(if $(filter final_eco1,$(REVISION)),final_eco1-src)
 	$(call content_stamp,$(SYNTH_VERSION),tools/synth.tcl $(FUNC_SDC) $(PORTS_SDC) $(RTL) $(CELL_LIB) $(SRAM_LIBS))
 
 $(SYNTH_NETLIST): $(REVISION_BUILD)/stamps/synth.sha1
