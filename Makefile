@@ -102,6 +102,11 @@ check-final:
 	$(MAKE) --no-print-directory REVISION=final final-src
 	signoff run signoff/humpback_tr_final.toml --only lock,design,bench --out build/signoff/final_function_ci
 
+# ECO 1's function checks in CI, on its sources patched over the final revision's
+check-final-eco1:
+	$(MAKE) --no-print-directory REVISION=final_eco1 final_eco1-src
+	signoff run signoff/humpback_tr_final_eco1.toml --only lock,design,bench --out build/signoff/final_eco1_function_ci
+
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff/early
 
@@ -186,7 +191,7 @@ clock-tree-selftest: $(FINAL_DEF) $(SCAN_CHAINS)
 	else echo "WRONG $$register on the port passed or did not run"; echo "clock tree selftest: FAIL"; exit 1; fi
 
 # continuous integration: every step runs, and the summary counts them
-CI_STEPS = model unit check-function check-final synth $(if $(PLACED_DEF),place) equiv early $(if $(PLACED_DEF),floorplan-check)
+CI_STEPS = model unit check-function check-final check-final-eco1 synth $(if $(PLACED_DEF),place) equiv early $(if $(PLACED_DEF),floorplan-check)
 
 ci:
 	@mkdir -p build/ci
@@ -205,5 +210,5 @@ clean:
 
 FORCE:
 
-.PHONY: all model synth sim sim-runs equiv check-function check-final early signoff signoff-revision ci clean power-sources power-sources-check FORCE
+.PHONY: all model synth sim sim-runs equiv check-function check-final check-final-eco1 early signoff signoff-revision ci clean power-sources power-sources-check FORCE
 .PHONY: own-checks own-checks-selftest floorplan-final clock-tree clock-tree-selftest
