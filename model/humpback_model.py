@@ -44,8 +44,12 @@ DRAM_HASH = 0x9E3779B97F4A7C15
 REG_OFFSET = 0x008
 REG_INTRA_OFFSETS = 0x100
 REG_INTER_OFFSETS = 0x120
+REG_KEEP_ISOLATED = 0x030
 
-REVISIONS = ("base", "final")
+REVISIONS = ("base", "final", "final_eco1")
+
+# revisions with the offset tables and the isolated-level rule
+RULE_REVISIONS = ("final", "final_eco1")
 
 # zigzag position of each raster position
 ZIGZAG_POSITION = [ZIGZAG.index(raster) for raster in range(64)]
@@ -57,7 +61,7 @@ ISOLATED_REACH = 3
 
 def default_offsets(revision="base"):
     """OFFSET's two fields in the base revision, the two 64-entry tables in the final one."""
-    if revision == "final":
+    if revision in RULE_REVISIONS:
         return ([8] * 64, [8] * 64)
     return (8, 8)
 
@@ -374,11 +378,13 @@ def zero_isolated(levels, scan):
     return kept
 
 
-def requantize_block(levels, scan, weights, header, prediction, offsets, revision="base"):
+def requantize_block(levels, scan, weights, header, prediction, offsets, revision="base",
+                     keep=False):
     """Requantize one coded block; prediction is P in raster order (None for intra).
 
     offsets is (intra, inter): two offsets in the base revision, two tables of 64 offsets in
-    raster order in the final one.
+    raster order in the later ones. keep is ECO 1's switch of the block's program, which leaves
+    isolated levels as they are.
     """
     intra = bool(header.intra)
     f = dequantize(levels, scan, weights, header.scale, intra, header.dc_precision)
@@ -390,12 +396,12 @@ def requantize_block(levels, scan, weights, header, prediction, offsets, revisio
         p = 0 if prediction is None else int(prediction[raster])
         g = int(saturate(f[raster] + ((p + 1) >> 1), 13))
         g_values[raster] = g
-        offset = table[raster] if revision == "final" else table
+        offset = table[raster] if revision in RULE_REVISIONS else table
         if intra and raster == 0:
             new_levels[index] = levels[index]
         else:
             new_levels[index] = requantize_level(g, weights[raster] * header.new_scale, offset, intra)
-    if revision == "final":
+    if revision in RULE_REVISIONS and not keep:
         new_levels = zero_isolated(new_levels, scan)
     reconstructed = dequantize(new_levels, scan, weights, header.new_scale, intra, header.dc_precision)
     error = np.zeros((8, 8), dtype=np.int64)
@@ -426,7 +432,7 @@ class Engine:
         self.bases = dict(bases) if bases else {
             (p, f): default_frame_base(p, f) for p in range(2) for f in range(4)}
         offsets = default_offsets(revision) if offsets is None else offsets
-        if revision == "final":
+        if revision in RULE_REVISIONS:
             self.offsets = (list(offsets[0]), list(offsets[1]))
         else:
             self.offsets = tuple(offsets)
@@ -439,20 +445,58 @@ class Engine:
                       "headers": 0, "other": 0}
         self.block_log = []
 
+        # ECO 1's switch for each program, and writes that land between two coded blocks
+        self.keep = [False, False]
+        self.scheduled = {}
+
         # reads of addresses written since the last picture fence
         self.fence = 0
         self.written = {}
         self.hazards = []
 
+    def register_mapped(self, address):
+        """Whether a 32-bit access to a register address gets OKAY (the store aside)."""
+        if address % 4 or not 0 <= address < 0x1000:
+            return False
+        if address in (0x000, 0x004, 0x00C) or 0x010 <= address <= 0x02C:
+            return True
+        if self.revision == "base":
+            return address == REG_OFFSET
+        tables = REG_INTRA_OFFSETS <= address < REG_INTER_OFFSETS + 32
+        return tables or (self.revision == "final_eco1" and address == REG_KEEP_ISOLATED)
+
+    def read_register(self, address):
+        """What a read of a register that the model holds returns, or None for an ERROR."""
+        if not self.register_mapped(address):
+            return None
+        if address == REG_KEEP_ISOLATED:
+            return int(self.keep[0]) | int(self.keep[1]) << 1
+        if 0x010 <= address <= 0x02C:
+            return self.bases[divmod((address - 0x010) // 4, 4)]
+        if address == REG_OFFSET:
+            return self.offsets[0] | self.offsets[1] << 8
+        if address >= REG_INTRA_OFFSETS:
+            table, row = divmod((address - REG_INTRA_OFFSETS) // 4, 8)
+            return offset_words(self.offsets[table])[row]
+        raise ValueError(f"the model does not hold register {address:#05x}")
+
+    def schedule_write(self, block, address, value):
+        """A register write performed just before coded block number block is requantized."""
+        self.scheduled.setdefault(block, []).append((address, value))
+
     def write_register(self, address, value):
-        tables = REG_INTRA_OFFSETS <= address < REG_INTER_OFFSETS + 32 and address % 4 == 0
-        if self.revision == "final" and tables:
+        if not self.register_mapped(address):
+            return
+        tables = REG_INTRA_OFFSETS <= address < REG_INTER_OFFSETS + 32
+        if address == REG_KEEP_ISOLATED:
+            self.keep = [bool(value & 1), bool(value & 2)]
+        elif tables:
             table, row = divmod((address - REG_INTRA_OFFSETS) // 4, 8)
             for u in range(8):
                 self.offsets[table][8 * row + u] = (value >> (4 * u)) & 15
-        elif self.revision == "base" and address == REG_OFFSET:
+        elif address == REG_OFFSET:
             self.offsets = (value & 15, (value >> 8) & 15)
-        elif 0x010 <= address <= 0x02C and address % 4 == 0:
+        elif 0x010 <= address <= 0x02C:
             program, frame = divmod((address - 0x010) // 4, 4)
             self.bases[(program, frame)] = value & 0xFFFF_FF80
 
@@ -524,7 +568,7 @@ class Engine:
 
     def requantize(self, levels, scan, weights, header, prediction):
         return requantize_block(levels, scan, weights, header, prediction, self.offsets,
-                                self.revision)
+                                self.revision, self.keep[header.program])
 
     def copy_macroblock(self, header):
         for block in range(6):
@@ -538,6 +582,8 @@ class Engine:
         scan = ALTERNATE if header.alternate_scan else ZIGZAG
         weights = self.tables[(header.program, 0 if header.intra else 1)]
         for block in range(6):
+            for address, value in self.scheduled.get(len(self.block_log), []):
+                self.write_register(address, value)
             levels = unpack_levels(level_beats[16 * block:16 * block + 16])
             prediction = None if header.intra else self.prediction(header, block)
             result = self.requantize(levels, scan, weights, header, prediction)

@@ -82,17 +82,22 @@ class Case:
     # registers
 
     def set_offsets(self, intra, inter):
-        if self.revision == "final":
+        if self.revision in hm.RULE_REVISIONS:
             self.set_offset_tables([intra] * 64, [inter] * 64)
         else:
             self.registers.append((hm.REG_OFFSET, (inter << 8) | intra))
 
     def set_offset_tables(self, intra, inter):
-        if self.revision != "final":
-            raise ValueError(f"{self.name}: offset tables exist only in the final revision")
+        if self.revision not in hm.RULE_REVISIONS:
+            raise ValueError(f"{self.name}: offset tables exist only from the final revision on")
         for start, table in ((hm.REG_INTRA_OFFSETS, intra), (hm.REG_INTER_OFFSETS, inter)):
             for row, word in enumerate(hm.offset_words(table)):
                 self.registers.append((start + 4 * row, word))
+
+    def set_keep(self, value):
+        if self.revision != "final_eco1":
+            raise ValueError(f"{self.name}: KEEP_ISOLATED exists only in ECO 1")
+        self.registers.append((hm.REG_KEEP_ISOLATED, value))
 
     def register_writes(self):
         writes = [(hm.errbase_address(p, f), self.bases[(p, f)])
@@ -654,12 +659,120 @@ def zeroing(revision="final"):
     return case
 
 
+# ECO 1
+
+def keep(revision="final_eco1", setting=1, name="keep"):
+    """Isolated levels in blocks of both programs, interleaved, with KEEP_ISOLATED at setting.
+
+    The input does not depend on the setting, so that the cases of two settings can stand for
+    the two sides of a write. Every block but the clean references holds a lone level at a late
+    position, and no block reads an error block that such a block writes, so each block's result
+    depends only on its own program's bit.
+    """
+    case = Case(name, 1111, revision)
+    case.set_keep(setting)
+    scans = {0: hm.ZIGZAG, 1: hm.ALTERNATE}
+
+    def late(index, alternate):
+        return hm.ZIGZAG_POSITION[scans[alternate][index]] >= hm.ISOLATED_FROM
+
+    def lone_block(program, alternate, intra, lone=None):
+        """A block with one or two lone levels of magnitude 1 and, at times, early levels."""
+        levels = [0] * 64
+        if intra:
+            levels[0] = 64
+        early = int(case.rng.integers(0, 3))
+        for index in case.rng.choice(range(1, 6), early, replace=False):
+            levels[int(index)] = int(case.rng.choice([-3, -2, 2, 3]))
+        lone = lone or {}
+        if not lone:
+            candidates = [index for index in range(10, 64) if late(index, alternate)]
+            first = int(case.rng.choice(candidates))
+            lone[first] = int(case.rng.choice([-1, 1]))
+            apart = [index for index in candidates if abs(index - first) >= 4]
+            if case.rng.random() < 0.4:
+                lone[int(case.rng.choice(apart))] = int(case.rng.choice([-1, 1]))
+        kept = bool(setting >> program & 1)
+        expected = {}
+        for index, value in lone.items():
+            levels[index] = value
+            expected[index] = value if kept or not late(index, alternate) else 0
+        return levels, expected
+
+    def macroblock(blocks, **fields):
+        first = case.coded_blocks
+        case.macroblock([levels for levels, _ in blocks], **fields)
+        for number, (_, expected) in enumerate(blocks):
+            for index, level in expected.items():
+                case.expect(first + number, index, level)
+
+    # clean references of both programs: DC alone leaves error blocks of zero
+    references = {program: [dict(program=program, picture_type=hm.PICTURE_I,
+                                 picture_start=int(x == 20), intra=1, scale=8, new_scale=8,
+                                 mb_x=x, mb_y=1, write_frame=0) for x in range(20, 24)]
+                  for program in range(2)}
+    for fields in interleave(references[0], references[1]):
+        levels = [0] * 64
+        levels[0] = 64
+        case.macroblock([levels] * 6, **fields)
+
+    def intra_fields(program, x, alternate=0):
+        return dict(program=program, picture_type=hm.PICTURE_I, alternate_scan=alternate,
+                    intra=1, scale=8, new_scale=8, mb_x=x, mb_y=5, write_frame=0)
+
+    # a lone +1 at index 55 of the Cr block, in program 0 and then the same in program 1, so that
+    # the next block's program is sampled while index 55 is still in the look-ahead
+    for program in (0, 1):
+        blocks = [lone_block(program, 0, True) for _ in range(5)]
+        blocks.append(lone_block(program, 0, True, {55: 1}))
+        macroblock(blocks, **intra_fields(program, 0))
+
+    # the block's last indices, flushed while the next block of the other program starts
+    for program in (1, 0):
+        blocks = [lone_block(program, 0, True, {index: value})
+                  for index, value in ((61, 1), (62, -1), (63, 1), (60, -1), (63, -1), (59, 1))]
+        macroblock(blocks, **intra_fields(program, 1))
+    for program in (0, 1):
+        blocks = [lone_block(program, 1, True, {index: 1 - 2 * (index % 2)})
+                  for index in (13, 14, 63, 11, 20, 62)]
+        macroblock(blocks, **intra_fields(program, 2, alternate=1))
+
+    # intra blocks of both scans, in an order of programs that is not a plain alternation
+    for number, program in enumerate((0, 0, 1, 0, 1, 1, 0, 1)):
+        alternate = int(number % 3 == 1)
+        blocks = [lone_block(program, alternate, True) for _ in range(6)]
+        macroblock(blocks, **intra_fields(program, 3 + number // 2 + 4 * program,
+                                          alternate))
+
+    # inter blocks over the clean references, with an intra macroblock among them
+    predicted = {}
+    for program in range(2):
+        predicted[program] = []
+        for number, x in enumerate(range(20, 24)):
+            fields = dict(program=program, picture_type=hm.PICTURE_P, picture_start=int(number == 0),
+                          alternate_scan=(number + program) % 2, intra=int(number == 2), scale=8,
+                          new_scale=8, mb_x=x, mb_y=1, read_frame=0, write_frame=1)
+            predicted[program].append(fields)
+    for fields in interleave(predicted[0], predicted[1]):
+        blocks = [lone_block(fields["program"], fields["alternate_scan"], fields["intra"])
+                  for _ in range(6)]
+        macroblock(blocks, **fields)
+    return case
+
+
+def keep_swapped(revision="final_eco1"):
+    return keep(revision, setting=2, name="keep_swapped")
+
+
 CASES = {"workload": workload, "intra": intra, "gop": gop, "matrices": matrices,
          "extreme": extreme, "interpolated": interpolated, "fence": fence,
          "saturation": saturation}
 
 # the final revision's cases: the base cases with its results, and its own
 FINAL_CASES = {**CASES, "offsets": offsets, "zeroing": zeroing}
+
+# ECO 1's cases: the final revision's, which leave KEEP_ISOLATED at 0, and its own
+ECO1_CASES = {**FINAL_CASES, "keep": keep, "keep_swapped": keep_swapped}
 
 
 def main(arguments):
@@ -668,7 +781,7 @@ def main(arguments):
     parser.add_argument("--revision", choices=hm.REVISIONS, default="base")
     parser.add_argument("--out", type=Path, default=CASES_DIR)
     options = parser.parse_args(arguments)
-    cases = FINAL_CASES if options.revision == "final" else CASES
+    cases = {"base": CASES, "final": FINAL_CASES, "final_eco1": ECO1_CASES}[options.revision]
     if options.revision == "base" and options.out == CASES_DIR:
         shift_matrices.write_hex()
     for name in options.names or cases:

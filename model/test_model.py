@@ -608,6 +608,115 @@ def test_final_cases_build():
         hm.ISOLATED_FROM = original
 
 
+# ECO 1: KEEP_ISOLATED
+
+def test_keep_register():
+    final = hm.Engine(revision="final")
+    assert not final.register_mapped(hm.REG_KEEP_ISOLATED)
+    assert final.read_register(hm.REG_KEEP_ISOLATED) is None
+    final.write_register(hm.REG_KEEP_ISOLATED, 3)
+    assert final.keep == [False, False]
+    assert final.read_register(0x008) is None and final.read_register(0x104) == 0x8888_8888
+
+    engine = hm.Engine(revision="final_eco1")
+    assert engine.read_register(hm.REG_KEEP_ISOLATED) == 0
+    for value, expected in ((0xFFFF_FFFF, 3), (0xFFFF_FFFC, 0), (1, 1), (0x8000_0002, 2)):
+        engine.write_register(hm.REG_KEEP_ISOLATED, value)
+        assert engine.read_register(hm.REG_KEEP_ISOLATED) == expected
+        assert engine.keep == [bool(expected & 1), bool(expected & 2)]
+    for address in (0x008, 0x034, 0x038, 0x03C, 0x070, 0x032):
+        assert engine.read_register(address) is None, hex(address)
+    assert hm.Engine(revision="base").read_register(hm.REG_KEEP_ISOLATED) is None
+
+
+def test_keep_leaves_levels():
+    rng = np.random.default_rng(13)
+    for trial in range(20):
+        intra = trial % 2
+        header = final_header(intra, trial // 2 % 2)
+        scan = hm.ALTERNATE if header.alternate_scan else hm.ZIGZAG
+        weights = hm.DEFAULT_INTRA if intra else hm.DEFAULT_NON_INTRA
+        levels = [0] * 64
+        for index in rng.choice(range(1, 64), 5, replace=False):
+            levels[int(index)] = int(rng.choice([-1, 1]))
+        prediction = None if intra else np.zeros(64, dtype=np.int64)
+        tables = hm.default_offsets("final")
+        kept = hm.requantize_block(levels, scan, weights, header, prediction, tables,
+                                   "final_eco1", keep=True)
+        ruled = hm.requantize_block(levels, scan, weights, header, prediction, tables,
+                                    "final_eco1")
+        final = hm.requantize_block(levels, scan, weights, header, prediction, tables, "final")
+        base = hm.requantize_block(levels, scan, weights, header, prediction, (8, 8))
+        assert kept.levels == base.levels and np.array_equal(kept.error, base.error)
+        assert ruled.levels == final.levels and np.array_equal(ruled.error, final.error)
+
+
+def test_keep_by_program():
+    # bit 0 set: a lone +1 at index 55 of the Cr block is kept in program 0 and zeroed in program 1
+    levels = [0] * 64
+    levels[0] = 64
+    lone = list(levels)
+    lone[55] = 1
+    stream = []
+    for program in (0, 1):
+        stream.append(hm.make_header(program=program, picture_type=hm.PICTURE_I, intra=1,
+                                     scale=8, new_scale=8, mb_x=program, write_frame=0))
+        for block in range(6):
+            stream += hm.pack_levels(lone if block == 5 else levels)
+    for setting, expected in ((0, (0, 0)), (1, (1, 0)), (2, (0, 1)), (3, (1, 1))):
+        engine = hm.Engine(revision="final_eco1")
+        engine.write_register(hm.REG_KEEP_ISOLATED, setting)
+        engine.run(stream)
+        assert [engine.block_log[6 * program + 5][4].levels[55] for program in (0, 1)] == list(expected)
+        assert all(not any(entry[4].levels[1:]) for entry in engine.block_log if entry[1] != 5)
+
+
+def test_keep_write_between_blocks():
+    # a write before coded block k: earlier blocks take the old setting and later ones the new
+    old = make_cases.keep().run()
+    new = make_cases.keep_swapped().run()
+    for k in (0, 49, 77, 130, 179):
+        case = make_cases.keep()
+        engine = hm.Engine(bases=case.bases, revision="final_eco1")
+        for address, value in case.register_writes():
+            engine.write_register(address, value)
+        engine.schedule_write(k, hm.REG_KEEP_ISOLATED, 2)
+        engine.run(case.beats)
+        for block, entry in enumerate(engine.block_log):
+            side = old if block < k else new
+            assert entry[4].levels == side.block_log[block][4].levels, (k, block)
+            assert np.array_equal(entry[4].error, side.block_log[block][4].error), (k, block)
+    differ = [block for block in range(len(old.block_log))
+              if old.block_log[block][4].levels != new.block_log[block][4].levels]
+    assert len(differ) >= 120
+
+
+def test_eco1_cases_build():
+    # with KEEP_ISOLATED at 0, the final revision's cases come out unchanged
+    for name, build in make_cases.FINAL_CASES.items():
+        if name == "offsets":
+            continue
+        final, eco1 = build("final").run(), build("final_eco1").run()
+        assert final.output == eco1.output, name
+        assert [(w.address, w.beats) for w in final.writes] == [(w.address, w.beats) for w in eco1.writes], name
+    for name in ("keep", "keep_swapped"):
+        case = make_cases.ECO1_CASES[name]()
+        assert case.run().stats["blocks"] == case.coded_blocks
+    # an engine that ignores the switch is caught by the case's own levels
+    original = hm.Engine.requantize
+    hm.Engine.requantize = lambda self, levels, scan, weights, header, prediction: hm.requantize_block(
+        levels, scan, weights, header, prediction, self.offsets, self.revision)
+    try:
+        caught = False
+        try:
+            make_cases.keep().run()
+        except ValueError:
+            caught = True
+        assert caught, "the switch was ignored without notice"
+    finally:
+        hm.Engine.requantize = original
+
+
 def main():
     failed = 0
     tests = [(name, value) for name, value in globals().items()
