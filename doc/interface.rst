@@ -347,3 +347,50 @@ A requantized level of magnitude 1 at zigzag position 16 or later is sent as 0 w
      - held until the block's last level has been requantized and has left the look-ahead, then applied
    * - AHB-Lite access to 0x008
      - ERROR, nothing written
+
+ECO 1
+-----
+
+ECO 1 has the ports, streams, DRAM links and registers of the final revision, and one more register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x030
+     - KEEP_ISOLATED
+     - rw
+     - 0
+     - bit 0 keeps the isolated levels of program 0, bit 1 those of program 1
+
+While bit p is set, no level of a program p block is zeroed by the isolated-level rule. Everything else in the output stream and the error blocks is as in the final revision. Each block takes the bit of its own program once, as its first coefficient is requantized (Humpback-tr specification, ECO 1). ``rst_n`` clears both bits, and ``hresetn`` leaves them. The register can be written at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - read of KEEP_ISOLATED
+     - bits 1:0 as last written, bits 31:2 zero
+   * - write of KEEP_ISOLATED with bits 31:2 set
+     - bits 1:0 written, bits 31:2 ignored
+   * - KEEP_ISOLATED access of another size or to 0x031 to 0x033
+     - ERROR, nothing written
+   * - KEEP_ISOLATED after ``rst_n``
+     - 0
+   * - KEEP_ISOLATED after ``hresetn``
+     - as before the reset
+   * - write of KEEP_ISOLATED while the engine runs
+     - performed; every block whose first coefficient is requantized after the transfer ends takes the new setting
+   * - block that is being started while the write is performed
+     - at most one block, which takes the old or the new setting for all its levels and its error block
+   * - blocks of programs 0 and 1 interleaved
+     - each block follows the bit of its own program, whatever the program of the blocks around it
+   * - KEEP_ISOLATED access in the first cycle after ``rst_n`` ends
+     - ERROR, nothing written, as for every register; from the 8th ``hclk`` cycle after ``rst_n`` rises the access completes, and in between either outcome can occur
+   * - KEEP_ISOLATED access in the first cycle after ``hresetn`` ends
+     - completed normally, after wait states

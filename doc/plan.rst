@@ -363,3 +363,52 @@ Die, core, rows, pins, power grid and SRAM places are those of the base revision
 
 Only the requantizer region follows the netlist. The base region is the box from (1205.28, 122.56) to (2053.44, 546.86), 848.16 x 424.30 um between ``u_err_wb`` and ``u_inter1``, whose rows span 384.30 um of that height because the halos take 20 um at each end. At 45% of its rows it holds 146,500 um2 of cells, and the final revision's growth of about 72,000 um2 would fill it to 67%, above the placement density of 60%. The final region keeps its east edge, south and north edges and grows westward until its cells fill 60% of its rows (about 950 um wide; the exact box is printed by the outline step of the final layout, runs/ gives it). No blockage holds its density down, since nothing is left to reserve room for.
 
+
+ECO 1
+-----
+
+ECO 1 lets software switch the final revision's isolated-level rule off for each program. It adds the register KEEP_ISOLATED to ``regs`` and two flip-flops to ``requant``, and is made in metal on the spare cells of the final layout. With both bits of KEEP_ISOLATED at 0, its reset value, ECO 1 behaves exactly as the final revision.
+
+Keep switch
+~~~~~~~~~~~
+
+Bit p of KEEP_ISOLATED keeps the isolated levels of program p, the program bit of the macroblock header. While the bit is set, no level of that program's blocks is zeroed by the rule (Final revision, Isolated levels), and the block is requantized as the final revision would requantize it without the rule. Offsets, rounding, the limit, reconstruction and the error are unchanged, and so is every block of the other program.
+
+Both bits are reset to 0 by ``rst_n`` and are not touched by ``hresetn``. They read back as written, and bits 31:2 read 0 and ignore writes. The register map is in the Humpback-tr interface document.
+
+Taking the setting for a block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block takes one setting, whole. The requantizer samples the bit of the block's program in the cycle after it issues the block's first coefficient, while that coefficient is in its first stage. The program comes from the first stage of ``dequant``, which still holds the block's program then, because the dequantizer runs at most 8 coefficients ahead of the requantizer and a block has 64.
+
+The sample is copied as the block's first level leaves the look-ahead, and the zero decision of every level of the block reads the copy. The copy is needed because the next block samples its own setting while the last 10 levels of the block are still between the first stage and the look-ahead's exit. The first level itself is judged before the copy is taken, which is harmless, since index 0 is raster (0, 0) in both scans and never late. The requantizer asserts both facts: a block never samples while an earlier block's first level is still in the pipeline, and no first level is late.
+
+Writes while the engine runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+KEEP_ISOLATED can be written at any time, unlike the offset tables, because each block takes its bit at one instant. A write is performed in the ``clk`` domain at a time that depends on the phase of the two clocks, within the transfer's data phase. A block whose setting is sampled before that cycle takes the old setting, and one sampled after it takes the new one. The samples of two blocks are at least 64 cycles apart, since the requantizer issues one coefficient a cycle, while a transfer takes about 10 ``hclk`` cycles (16 ``clk`` cycles). At most one block therefore meets a write: it takes the old or the new setting whole, and every later block takes the new one. Software that needs a change to apply from a known block writes it while the engine is stopped.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model holds a keep bit for each program and takes it per block. The cases ``keep`` and ``keep_swapped`` have the same input, macroblocks of both programs with lone levels at late positions, and are generated with KEEP_ISOLATED at 1 and at 2. No block of them reads an error block that a block with a lone level writes, so each block's result depends only on its own program's bit. The final revision's twelve bench runs pass on ECO 1 unchanged, apart from 0x030, which the registers run now expects to answer OKAY. ECO 1 has the same twelve runs, with the keep run joined to the zeroing run (``+test=zeroing,keep``) to stay within the bench's limit of 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outcome
+     - bench run
+   * - both bits 0: the final revision's results, every case
+     - all twelve, with the final revision's cases
+   * - reset value 0, read-back, bits 31:2 read 0 and ignore writes, other sizes and unaligned addresses refused, writes served while the engine runs
+     - ``registers``
+   * - ``rst_n`` clears both bits, ``hresetn`` leaves them
+     - ``resets``
+   * - access in the first cycle after ``rst_n`` ends: ERROR, nothing written; access in the first cycle after ``hresetn`` ends: completed
+     - ``resets``
+   * - programs 0 and 1 interleaved with opposite settings, both ways, level by level against the model, including a lone +1 at index 55 of a program 0 Cr block directly ahead of a program 1 macroblock with the same pattern
+     - ``zeroing,keep``
+   * - a write while the engine runs: the block that meets it takes the old or the new setting whole, every other block exactly the model's
+     - ``zeroing,keep``
+
+In the write test the input is held before a chosen intra block until every earlier block has left, and the write is started between 12 cycles before and 24 cycles after the input is released, so that it lands on either side of the block's sample. The block's 16 level beats and its error block must all come from one of the two cases, every earlier block from the old one and every later block from the new one. The testbench checks that the write ended less than 64 cycles after the block's first level beat was taken, which places the next block's sample after the write, and that both outcomes were seen over the sweep.
