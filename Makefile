@@ -6,7 +6,9 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-# revision: base, or final (the base with the patches of eco/, laid out in the base's floorplan)
+# revision: base; final (the base with eco/final.patch, laid out in the base's floorplan); final_spares
+# (the final layout with spare cells); final_eco1 (the final with eco/final_eco1.patch, made in metal on
+# the spare cells)
 REVISION ?= base
 ifeq ($(REVISION),base)
   DESIGN_JSON := design.json
@@ -19,9 +21,33 @@ else ifeq ($(REVISION),final)
   LAYOUT_VARIANT := final
   LAYOUT_START := base
   LAYOUT_REGION_ARGS := --region-density 0.60 --region-blockage 0
+else ifeq ($(REVISION),final_spares)
+  DESIGN_JSON := design_final.json
+  REVISION_BUILD := build/final_spares
+  SYNTH_BUILD := build/final
+  SIGNOFF_CONFIG := signoff/humpback_tr_final_spares.toml
+  LAYOUT_VARIANT := final_spares
+  LAYOUT_OUTLINE_VARIANT := final
+  LAYOUT_SCRIPTED := spares.tcl
+  LAYOUT_SCRIPTED_START := final
+  LAYOUT_SCRIPTED_INPUTS := flow/global_route.tcl
+else ifeq ($(REVISION),final_eco1)
+  DESIGN_JSON := design_final_eco1.json
+  REVISION_BUILD := build/final_eco1
+  SIGNOFF_CONFIG := signoff/humpback_tr_final_eco1.toml
+  LAYOUT_VARIANT := final_eco1
+  LAYOUT_OUTLINE_VARIANT := final
+  LAYOUT_SCRIPTED := eco1.tcl
+  LAYOUT_SCRIPTED_START := final_spares
+  LAYOUT_SCRIPTED_INPUTS := flow/global_route.tcl scripts/eco_nets.py
+  LAYOUT_SCRIPTED_PREPARE = python3 scripts/eco_nets.py --netlist $(LAYOUT_SCRIPTED_FROM)/6_final.v \
+    --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    --out $(LAYOUT_RESULTS)/eco_nets.tcl
+  LAYOUT_SCRIPTED_ARGS = ECO_NETS=$(LAYOUT_RESULTS)/eco_nets.tcl
 else
-  $(error REVISION must be base or final)
+  $(error REVISION must be base, final, final_spares or final_eco1)
 endif
+SYNTH_BUILD ?= $(REVISION_BUILD)
 
 design_field = $(shell python3 -c 'import json; field = json.load(open("$(DESIGN_JSON)"))$(1); print(field if isinstance(field, str) else " ".join(field))' 2> /dev/null)
 
@@ -36,7 +62,7 @@ FUNC_SDC := constraints/humpback_tr.func.sdc
 FLOW_SDC := constraints/humpback_tr.flow.sdc
 PORTS_SDC := constraints/humpback_tr.ports.sdc
 
-SYNTH_DIR := $(REVISION_BUILD)/synth
+SYNTH_DIR := $(SYNTH_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/humpback_tr.v
 SYNTH_SDC := $(SYNTH_DIR)/humpback_tr.sdc
 LAYOUT_NETLIST := $(SYNTH_NETLIST)
@@ -139,7 +165,7 @@ CLOCK_TREE_CORNERS = slow typ fast
 
 # the final revision's srams, die, rows and pins must equal the base's
 OWN_CHECKS = scan-shift clock-tree xcheck floorplan-final power-sources-check \
-  $(if $(filter final,$(REVISION)),views-compare-macros)
+  $(if $(filter-out base,$(REVISION)),views-compare-macros)
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \

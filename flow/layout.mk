@@ -4,7 +4,8 @@ LAYOUT_SDC ?= $(or $(SYNTH_SDC),constraints/humpback_tr.flow.sdc)
 LAYOUT_THREADS ?= 8
 LAYOUT_HOME = $(abspath build/layout)
 LAYOUT_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/humpback_tr/$(LAYOUT_VARIANT)
-LAYOUT_OUTLINE = $(LAYOUT_HOME)/outline/$(LAYOUT_VARIANT)/outline
+LAYOUT_OUTLINE_VARIANT ?= $(LAYOUT_VARIANT)
+LAYOUT_OUTLINE = $(LAYOUT_HOME)/outline/$(LAYOUT_OUTLINE_VARIANT)/outline
 LAYOUT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 LAYOUT_SRAMS = $(foreach m,1P_256x48 1P_512x64 2P_256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(m)_c2_bm_bist.lef)
 
@@ -30,7 +31,7 @@ floorplan-check: layout-check layout-check-selftest
 # sign-off reads the base revision's copies in build/layout and the final one's in build/layout/final
 LAYOUT_COPY = $(LAYOUT_HOME)$(if $(filter-out base,$(LAYOUT_VARIANT)),/$(LAYOUT_VARIANT))
 
-layout: layout-final
+layout: $(if $(LAYOUT_SCRIPTED),$(LAYOUT_RESULTS)/6_final.gds,layout-final)
 	mkdir -p $(LAYOUT_COPY)
 	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_COPY)/humpback_tr.def
 	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_COPY)/humpback_tr.gds
@@ -128,3 +129,27 @@ floorplan-picture:
 	$(or $(PYTHON_EXE),python3) scripts/floorplan_picture.py --def $(LAYOUT_RESULTS)/6_final.def \
 	  --lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_SRAMS) --outline $(LAYOUT_OUTLINE) \
 	  --out doc/floorplan_$(LAYOUT_VARIANT).png --width 480
+
+# Revisions made by a scripted stage on an earlier revision's routed database: the stage writes
+# 6_1_fill.odb with its chain report, and the flow's last steps write the final views and GDS.
+ifneq ($(LAYOUT_SCRIPTED),)
+LAYOUT_SCRIPTED_FROM = $(LAYOUT_HOME)/results/ihp-sg13g2/humpback_tr/$(LAYOUT_SCRIPTED_START)
+
+$(REVISION_BUILD)/stamps/layout.sha1: FORCE
+	$(call content_stamp,$(LAYOUT_SCRIPTED),flow/$(LAYOUT_SCRIPTED) $(LAYOUT_SCRIPTED_INPUTS) flow/config.mk \
+	  $(LAYOUT_SCRIPTED_FROM)/6_final.def $(LAYOUT_SCRIPTED_FROM)/6_final.v $(LAYOUT_SCRIPTED_FROM)/scan_chains.tsv)
+
+$(LAYOUT_RESULTS)/6_1_fill.odb: $(REVISION_BUILD)/stamps/layout.sha1
+	rm -rf $(LAYOUT_RESULTS)
+	mkdir -p $(LAYOUT_RESULTS)
+	$(LAYOUT_SCRIPTED_PREPARE)
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/$(LAYOUT_SCRIPTED)) RUN_LOG_NAME_STEM=$(basename $(LAYOUT_SCRIPTED)) \
+	  SCRIPTED_START_ODB=$(LAYOUT_SCRIPTED_FROM)/6_final.odb SCRIPTED_START_CHAINS=$(LAYOUT_SCRIPTED_FROM)/scan_chains.tsv \
+	  $(LAYOUT_SCRIPTED_ARGS)
+	test -f $@ -a -f $(LAYOUT_RESULTS)/scan_chains.tsv
+	cp $(LAYOUT_SCRIPTED_FROM)/6_final.sdc $(LAYOUT_RESULTS)/6_1_fill.sdc
+	cp $(LAYOUT_SCRIPTED_FROM)/6_final.sdc $(LAYOUT_RESULTS)/6_final.sdc
+
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_1_fill.odb
+	$(LAYOUT_FLOW) do-6_report do-gds
+endif

@@ -1,0 +1,430 @@
+# Spare-cell islands on the final revision's routed database. Every cell of it stays where it
+# is; the islands take free row space, their flip-flops join the clk tree, the core reset, scan
+# enable and a scan chain, and fill is redone around them with decoupling cells first.
+read_db $::env(SCRIPTED_START_ODB)
+source $::env(LAYOUT_OUTLINE).tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# island contents, with one tie-low cell for every eight tied pins
+set island_cells {
+  sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nand2_1
+  sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+  sg13g2_xor2_1 sg13g2_and2_1 sg13g2_buf_4
+}
+set tie_master [$db findMaster sg13g2_tielo]
+set tie_fanout 8
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+
+# grid: one pitch in the requantizer region, where regs and requant sit, a coarser one elsewhere
+set region_pitch {118.08 106.07}
+set core_pitch {256.08 227.43}
+set macro_margin 50.0
+
+proc um {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc signal_iterms {inst io_type} {
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq $io_type && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# a clock net's port, and whether a clock gate lies on the way
+proc clock_source {net} {
+  set gated 0
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return [list "" $gated]
+    }
+    set inst [$driver getInst]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      set gated 1
+    } else {
+      set clock_pin [lindex [signal_iterms $inst INPUT] 0]
+    }
+    set net [$clock_pin getNet]
+  }
+  return [list [[lindex [$net getBTerms] 0] getName] $gated]
+}
+
+# the final revision's chains
+set chain_of [dict create]
+set chain_rows {}
+set chain_file [open $::env(SCRIPTED_START_CHAINS)]
+gets $chain_file header
+while {[gets $chain_file line] >= 0} {
+  lassign [split $line "\t"] chain position instance clock
+  lappend chain_rows [list $chain $instance $clock]
+  dict set chain_of $instance $chain
+}
+close $chain_file
+
+# flip-flops on the free clk tree, which may lend their clock, reset and scan enable
+set anchors {}
+set source_of [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set name [$clock_net getName]
+  if {![dict exists $source_of $name]} {
+    dict set source_of $name [clock_source $clock_net]
+  }
+  if {[dict get $source_of $name] eq {clk 0}} {
+    lappend anchors [concat [center $inst] [list $inst]]
+  }
+}
+puts "spares: [llength $anchors] flip-flops on the free clk tree"
+
+# the router follows the edits from here on
+source [file dirname [info script]]/global_route.tcl
+global_route -start_incremental
+
+# 1.0's cells are fixed, and fill goes
+remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    lappend held [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# island sites
+set core [$block getCoreArea]
+lassign $::outline(region) rx1 ry1 rx2 ry2
+set region [list [um $rx1] [um $ry1] [um $rx2] [um $ry2]]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set margin [um $macro_margin]
+    lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+
+proc inside {x y box} {
+  lassign $box x1 y1 x2 y2
+  return [expr {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2}]
+}
+
+proc grid {box pitch} {
+  lassign $box x1 y1 x2 y2
+  lassign $pitch px py
+  set px [um $px]
+  set py [um $py]
+  set columns [expr {max(1, int(($x2 - $x1) / $px))}]
+  set rows [expr {max(1, int(($y2 - $y1) / $py))}]
+  set x0 [expr {$x1 + (($x2 - $x1) - ($columns - 1) * $px) / 2}]
+  set y0 [expr {$y1 + (($y2 - $y1) - ($rows - 1) * $py) / 2}]
+  set points {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      lappend points [list [expr {int($x0 + $column * $px)}] [expr {int($y0 + $row * $py)}]]
+    }
+  }
+  return $points
+}
+
+set sites {}
+foreach point [grid $region $region_pitch] {
+  lappend sites [concat $point region]
+}
+foreach point [grid [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $core_pitch] {
+  lassign $point x y
+  if {[inside $x $y $region]} {
+    continue
+  }
+  set clear 1
+  foreach box $keepouts {
+    if {[inside $x $y $box]} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    lappend sites [concat $point core]
+  }
+}
+puts "spares: [llength $sites] islands"
+
+# nearest anchors, and a net of theirs with room that a tie cell does not drive
+proc nearest_anchors {x y count} {
+  global anchors
+  set keyed [lmap anchor $anchors {
+    lassign $anchor ax ay inst
+    list [expr {abs($ax - $x) + abs($ay - $y)}] $inst
+  }]
+  return [lmap item [lrange [lsort -integer -index 0 $keyed] 0 [expr {$count - 1}]] {lindex $item 1}]
+}
+
+set added [dict create]
+proc net_with_room {candidates pin extra} {
+  global added
+  foreach inst $candidates {
+    set net [[$inst findITerm $pin] getNet]
+    set name [$net getName]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match *tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set before [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
+    if {[load_count $net] + $before + $extra <= 8} {
+      dict set added $name [expr {$before + $extra}]
+      return $net
+    }
+  }
+  error "spares.tcl: no $pin net with room near [[lindex $candidates 0] getName]"
+}
+
+# A leaf of the tree with room takes the flip-flops. Where the leaves nearby are full, a copy
+# of a leaf's buffer on the same parent net drives the island alone.
+proc clock_net_for {candidates extra name} {
+  global added block touched spare_insts
+  foreach inst $candidates {
+    set net [[$inst findITerm CLK] getNet]
+    set before [expr {[dict exists $added [$net getName]] ? [dict get $added [$net getName]] : 0}]
+    if {[load_count $net] + $before + $extra <= 8} {
+      dict set added [$net getName] [expr {$before + $extra}]
+      return $net
+    }
+  }
+  foreach inst $candidates {
+    set leaf_driver [[net_driver [[$inst findITerm CLK] getNet]] getInst]
+    set input [lindex [signal_iterms $leaf_driver INPUT] 0]
+    set parent [$input getNet]
+    set before [expr {[dict exists $added [$parent getName]] ? [dict get $added [$parent getName]] : 0}]
+    if {[load_count $parent] + $before + 1 > 8} {
+      continue
+    }
+    dict set added [$parent getName] [expr {$before + 1}]
+    dict set touched [$parent getName] $parent
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+    lassign [center $inst] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend spare_insts $buffer
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm [[$input getMTerm] getName]] connect $parent
+    [lindex [signal_iterms $buffer OUTPUT] 0] connect $net
+    dict set added [$net getName] $extra
+    return $net
+  }
+  error "spares.tcl: no clock net with room near [[lindex $candidates 0] getName]"
+}
+
+# islands: cells placed in a row from the site, then legalized
+set touched [dict create]
+set inserted [dict create]
+set per_chain [dict create]
+set spare_insts {}
+set island 0
+foreach site $sites {
+  lassign $site x y kind
+  set name_prefix "spare_${island}"
+  set offset 0
+  set flops {}
+  set tied {}
+  set cell_index 0
+  foreach master_name $island_cells {
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] "${name_prefix}_${cell_index}"]
+    incr cell_index
+    $inst setLocation [expr {$x + $offset}] $y
+    $inst setPlacementStatus PLACED
+    incr offset [[$inst getMaster] getWidth]
+    lappend spare_insts $inst
+    if {$master_name eq "sg13g2_sdfrbpq_1"} {
+      lappend flops $inst
+      lappend tied [$inst findITerm D]
+    } else {
+      foreach iterm [signal_iterms $inst INPUT] {
+        lappend tied $iterm
+      }
+    }
+  }
+
+  # ties
+  set tie_index 0
+  for {set first 0} {$first < [llength $tied]} {incr first $tie_fanout} {
+    set tie [odb::dbInst_create $block $tie_master "${name_prefix}_tie_${tie_index}"]
+    $tie setLocation [expr {$x + $offset}] $y
+    $tie setPlacementStatus PLACED
+    incr offset [$tie_master getWidth]
+    lappend spare_insts $tie
+    set net [odb::dbNet_create $block "${name_prefix}_tie_lo_${tie_index}"]
+    [$tie findITerm L_LO] connect $net
+    foreach iterm [lrange $tied $first [expr {$first + $tie_fanout - 1}]] {
+      $iterm connect $net
+    }
+    incr tie_index
+  }
+
+  # clock, reset and scan enable from anchors nearby
+  set near [nearest_anchors [expr {$x + $offset / 2}] $y 40]
+  set flop_count [llength $flops]
+  set clock_net [clock_net_for $near $flop_count "${name_prefix}_clock"]
+  set reset_net [net_with_room $near RESET_B $flop_count]
+  set enable_net [net_with_room $near SCE $flop_count]
+  foreach net [list $clock_net $reset_net $enable_net] {
+    dict set touched [$net getName] $net
+  }
+  foreach flop $flops {
+    [$flop findITerm CLK] connect $clock_net
+    [$flop findITerm RESET_B] connect $reset_net
+    [$flop findITerm SCE] connect $enable_net
+  }
+
+  # chain link: the nearest flip-flop of the chain that has taken fewest spares among the 300
+# nearest, whose scan input the spares then feed
+  set best ""
+  foreach inst [nearest_anchors [expr {$x + $offset / 2}] $y 300] {
+    set name [$inst getName]
+    if {![dict exists $chain_of $name] || [dict exists $inserted $name]} {
+      continue
+    }
+    set chain [dict get $chain_of $name]
+    set taken [expr {[dict exists $per_chain $chain] ? [dict get $per_chain $chain] : 0}]
+    if {$best eq "" || $taken < [lindex $best 1]} {
+      set best [list $inst $taken $chain]
+    }
+  }
+  if {$best eq ""} {
+    error "spares.tcl: island $island found no chain link"
+  }
+  lassign $best successor taken chain
+  dict set per_chain $chain [expr {$taken + $flop_count}]
+  dict set inserted [$successor getName] [lmap flop $flops {$flop getName}]
+  set scan_input [$successor findITerm SCD]
+  set previous [$scan_input getNet]
+  dict set touched [$previous getName] $previous
+  foreach flop $flops {
+    [$flop findITerm SCD] connect $previous
+    set previous [odb::dbNet_create $block "[$flop getName]_q"]
+    [$flop findITerm Q] connect $previous
+    dict set touched [$previous getName] $previous
+  }
+  $scan_input disconnect
+  $scan_input connect $previous
+  incr island
+}
+
+# legalize the islands alone
+detailed_placement -max_displacement {60 20}
+foreach item $held {
+  lassign $item inst status
+  $inst setPlacementStatus $status
+}
+foreach inst $spare_insts {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
+check_placement
+
+# Decoupling cells first, widest first, in every gap of every row; the fill cells take what is
+# left, which the decoupling cells' widths cannot fill alone.
+set decap_masters [lmap name $decap_cells {$db findMaster $name}]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set decaps 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set y [$row_box yMin]
+  set spans [expr {[dict exists $occupied $y] ? [lsort -integer -index 0 [dict get $occupied $y]] : {}}]
+  lappend spans [list [$row_box xMax] [$row_box xMax]]
+  set x [$row_box xMin]
+  foreach span $spans {
+    lassign $span start end
+    foreach master $decap_masters {
+      while {$x + [$master getWidth] <= $start} {
+        set inst [odb::dbInst_create $block $master "DECAP_${decaps}"]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr x [$master getWidth]
+        incr decaps
+      }
+    }
+    set x [expr {max($x, $end)}]
+  }
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# the changed nets and the new ones are routed; other wires stay
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/spares_route_drc.rpt
+check_antennas -report_file $::env(REPORTS_DIR)/spares_antennas.log
+
+# chain report with the spares ahead of their successors
+set chain_out [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+puts $chain_out "chain\tposition\tinstance\tclock"
+set positions [dict create]
+foreach row $chain_rows {
+  lassign $row chain instance clock
+  set position [expr {[dict exists $positions $chain] ? [dict get $positions $chain] : 0}]
+  if {[dict exists $inserted $instance]} {
+    foreach spare [dict get $inserted $instance] {
+      puts $chain_out "$chain\t$position\t$spare\tclk"
+      incr position
+    }
+  }
+  if {$clock eq "lockup"} {
+    puts $chain_out "$chain\t-\t$instance\t$clock"
+  } else {
+    puts $chain_out "$chain\t$position\t$instance\t$clock"
+    incr position
+  }
+  dict set positions $chain $position
+}
+close $chain_out
+
+puts [format "spares: %d islands, %d cells, %d decoupling cells; spares by chain %s" \
+  $island [llength $spare_insts] $decaps $per_chain]
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
