@@ -44,6 +44,7 @@ else ifeq ($(REVISION),final_eco1)
     --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     --out $(LAYOUT_RESULTS)/eco_nets.tcl
   LAYOUT_SCRIPTED_ARGS = ECO_NETS=$(LAYOUT_RESULTS)/eco_nets.tcl
+  FLOORPLAN_PICTURE_ARGS = --used $(LAYOUT_RESULTS)/eco1_used.txt
 else
   $(error REVISION must be base, final, final_spares or final_eco1)
 endif
@@ -136,16 +137,22 @@ check-final-eco1:
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff/early
 
-# Both revisions are built, the final one from the base's routed database, and then signed
-# off side by side. The own checks run even when sign-off fails, so that one run shows both.
+# Every revision is built, each later one from the routed database before it, and then all four
+# are signed off side by side. The own checks run even when sign-off fails, so that one run shows both.
+SIGNOFF_REVISIONS = base final final_spares final_eco1
+
 signoff:
 	$(MAKE) --no-print-directory REVISION=base synth layout
 	$(MAKE) --no-print-directory REVISION=final synth layout
+	$(MAKE) --no-print-directory REVISION=final_spares layout
+	$(MAKE) --no-print-directory REVISION=final_eco1 synth layout
 	@mkdir -p build/checks
-	@$(MAKE) --no-print-directory REVISION=base signoff-revision > build/checks/signoff_base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory REVISION=final signoff-revision > build/checks/signoff_final.log 2>&1 & final=$$!; \
-	status=0; wait $$base || status=1; wait $$final || status=1; \
-	for revision in base final; do \
+	@pids=""; for revision in $(SIGNOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision > build/checks/signoff_$$revision.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for revision in $(SIGNOFF_REVISIONS); do \
 	  echo "== $$revision"; grep -E '^(FAIL|ERROR|SIGNOFF|own checks|== )' build/checks/signoff_$$revision.log; \
 	done; exit $$status
 
@@ -163,9 +170,9 @@ SCAN_CHAINS = $(LAYOUT_RESULTS)/scan_chains.tsv
 SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 CLOCK_TREE_CORNERS = slow typ fast
 
-# the final revision's srams, die, rows and pins must equal the base's
+# every later revision's srams, die, rows and pins must equal the base's
 OWN_CHECKS = scan-shift clock-tree xcheck floorplan-final power-sources-check \
-  $(if $(filter-out base,$(REVISION)),views-compare-macros)
+  $(if $(filter-out base,$(REVISION)),views-compare-macros) $(if $(filter final_spares final_eco1,$(REVISION)),eco-slack)
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \

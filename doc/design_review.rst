@@ -192,3 +192,58 @@ The final revision changes the requantizer's architecture, so its part of the sp
      - minor
      - The look-ahead moves one level a cycle and drains at the block's end.
      - Run ``zeroing``.
+
+ECO 1
+-----
+
+The plan for spare cells and ECO 1 was reviewed in the same way before its RTL and layout scripts were written (E1 to E8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The zero decision does not know a level's program: the requantizer's tag has no program bit, and up to 16 levels are in flight between the dequantizer's program register and the look-ahead. With program 0's isolated levels kept, a lone +1 at index 55 of program 0's Cr block reaches the decision while the program register already reads 1 for the next macroblock, and is zeroed. Carrying the program through every stage costs about 23 flip-flops.
+     - serious
+     - The setting is taken per block: sampled in the requantizer's first stage from the dequantizer's program register (which still holds the block's program, since the dequantizer runs at most 8 coefficients ahead), copied as the block's first level leaves the look-ahead, and read from the copy by the decision. Two flip-flops. The specification states the per-block rule (ECO 1, Taking the setting for a block), and the requantizer asserts that no block samples before the previous block's copy is taken.
+     - ECO 1 bench run ``zeroing,keep``: that exact sequence, and both programs interleaved with opposite settings, level by level against the model.
+   * - E2
+     - The final revision's make include applied every eco/*.patch in sorted order, so a patch for ECO 1 named after final.patch would silently enter the final revision, whose database would then already hold the change.
+     - serious
+     - The final revision applies eco/final.patch by name. ECO 1 is a third revision with its own patch (eco/final_eco1.patch, applied after final.patch to a copy of its own), design file and build folder.
+     - The final revision's sign-off and its frozen check pass unchanged in the same ``make signoff``, and ECO 1's equivalence check compares its layout with its own synthesized RTL.
+   * - E3
+     - Spare scan flip-flops break the scan checks in every simple order: added after stitching they are off the chains, stitched with scan enable tied off they capture during shift, and with the clock tied off stitching stops.
+     - serious
+     - The spares are clocked from a ``clk`` leaf (or their own copy of a leaf buffer), take the reset and scan enable of a neighbouring ``clk`` flip-flop, and are stitched ahead of a chain flip-flop near their island. A spare that ECO 1 uses keeps all of that and only takes the register's name. The specification states it (ECO 1, Spare cells).
+     - Scan shift simulation through all eight chains on the spare-cell database and on the ECO database (own checks), and the floorplan check's chain trace.
+   * - E4
+     - Adding spares to both revisions' flows after global placement would re-place every cell of released layouts, so make would no longer rebuild release 1.0, and the ECO would be metal-only against base layers that were never released.
+     - serious
+     - Spares are added by a scripted stage on the final revision's routed database, with every 1.0 cell fixed, under a configuration of their own with frozen placement, ports, pins, pin order and outline. The base revision has no spares, and both 1.0 revisions are built as before.
+     - Frozen check on the spare-cell database (954 cells added, none moved or removed, run e02); base and final signed off by the same ``make signoff``.
+   * - E5
+     - The planned spares did not fit under the floorplan check's 60% ceiling: the final revision is at 58.44%, with about 28,300 um2 to spare, and 100 islands of the planned mix are about 27,000 um2 before ties and clock buffers.
+     - serious
+     - 49 islands of 288 um2, 32 of them in the requantizer region, with 23 clock buffers: 14,500 um2, to 59.24%. The specification derives count, pitch and mix.
+     - Floorplan check on the spare-cell database (run e02).
+   * - E6
+     - At a 150 to 200 um pitch one inserted gate can add 300 to 400 um of wire (about 60 fF), comparable to the final revision's worst setup slack of +0.59 ns, and no run reported the slack through the zero decision.
+     - moderate
+     - The region's pitch of 118 x 106 um bounds the wire to about 225 um (39 fF). The slack through the decision and the register block was read before the spares were chosen and after the ECO (``make eco-slack``).
+     - Run records e02 and e03: slack of the changed paths before and after.
+   * - E7
+     - A CTRL write while running cannot have one outcome, and release 1.0's testbench writes 0xFFFF_FFFE to CTRL, so switches there would turn the rule off for software that writes ones to unused bits.
+     - moderate
+     - KEEP_ISOLATED is a register of its own at 0x030, which release 1.0 answers with ERROR. A block that meets a write takes the old or the new setting whole.
+     - ECO 1 bench runs ``zeroing,keep`` (a write while running) and the final revision's runs, which pass on ECO 1 with both bits 0.
+   * - E8
+     - Rerouting the changed nets in place also moves neighbouring wires and clock trunks, so held layers fail the frozen check; rerunning filler removal, fill or detailed placement changes the base layers.
+     - moderate
+     - The ECO stage leaves fill and placement untouched, routes anew only the nets that lost a pin, keeps the wire of nets that only gained one, and keeps the changed nets on Metal2 to Metal4. The masks that change are measured against the spare-cell DEF, and the frozen check holds the rest. Two ways of holding other wires as special wiring were tried and dropped: with every other net held, the router found no access to a spare's output under the held metal (DRT-0073), and with only the nets on Metal5 and above held, four nets touched others at extraction.
+     - Frozen check on the ECO database: base layers, ports, pins, pin order, outline and the layers that ECO 1 does not change (run e03).

@@ -28,6 +28,15 @@ proc pin_net {name pin} {
   return $net
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc net_place {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
@@ -115,6 +124,7 @@ set regs_anchor [find_inst {u_regs.ack_rdata\[0\]$_DFFE_PP_}]
 set requant_anchor [find_inst {u_requant.ahead3\[0\]$_DFFE_PP0P_}]
 
 # spares still free, by master
+set used {}
 set free [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_\d+_\d+$} [$inst getName]]} {
@@ -143,6 +153,7 @@ proc take_spare {masters x y} {
   lassign $best inst distance master
   dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $inst]
   $inst setDoNotTouch 0
+  lappend ::used $inst
   return $inst
 }
 
@@ -251,11 +262,38 @@ set first_out [gate and2 [list [pin_net {u_requant.s9_valid$_DFF_PP0_} D] \
   [pin_net {u_requant.ahead3\[61\]$_DFFE_PP0P_} Q]] eco1_first_out $qx $qy]
 connect $held D [gate mux2 [list $held_q $sampled_q $first_out] eco1_held_next $qx $qy]
 
-# the rule reads ahead3.one through the switch; the scan chain keeps the register's own output
+# The rule reads ahead3.one through the switch. The scan chain and the register's own hold path,
+# the gates of the first two levels ahead of its D, keep the register's output.
 set one [[$requant_anchor findITerm Q] getNet]
-set loads [lsearch -all -inline -not -exact [lmap iterm [$one getITerms] {
-  expr {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] ne "SCD" ? $iterm : ""}
-}] ""]
+set hold_path {}
+set level [list [[$requant_anchor findITerm D] getNet]]
+for {set depth 0} {$depth < 2} {incr depth} {
+  set next {}
+  foreach net $level {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    lappend hold_path [$inst getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+        lappend next [$iterm getNet]
+      }
+    }
+  }
+  set level $next
+}
+set loads {}
+foreach iterm [$one getITerms] {
+  if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] ne "SCD"
+      && [[$iterm getInst] getName] ni $hold_path} {
+    lappend loads $iterm
+  }
+}
+if {[llength $loads] == 0} {
+  error "eco1.tcl: ahead3.one drives no gate of the rule"
+}
 set keep_n [gate inv [list $held_q] eco1_keep_n $qx $qy]
 set one_kept [gate and2 [list $one $keep_n] eco1_one $qx $qy]
 foreach iterm $loads {
@@ -300,6 +338,11 @@ global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log
 
+set out [open $::env(RESULTS_DIR)/eco1_used.txt w]
+foreach inst $used {
+  puts $out [string map {\\ {}} [$inst getName]]
+}
+close $out
 set out [open $::env(RESULTS_DIR)/eco1_cells.txt w]
 puts $out [join $log "\n"]
 puts $out "nets routed anew: [lsort [dict keys $cut]]"

@@ -128,7 +128,7 @@ readme-picture:
 floorplan-picture:
 	$(or $(PYTHON_EXE),python3) scripts/floorplan_picture.py --def $(LAYOUT_RESULTS)/6_final.def \
 	  --lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_SRAMS) --outline $(LAYOUT_OUTLINE) \
-	  --out doc/floorplan_$(LAYOUT_VARIANT).png --width 480
+	  --out doc/floorplan_$(LAYOUT_VARIANT).png --width 480 $(FLOORPLAN_PICTURE_ARGS)
 
 # Revisions made by a scripted stage on an earlier revision's routed database: the stage writes
 # 6_1_fill.odb with its chain report, and the flow's last steps write the final views and GDS.
@@ -153,3 +153,19 @@ $(LAYOUT_RESULTS)/6_1_fill.odb: $(REVISION_BUILD)/stamps/layout.sha1
 $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_1_fill.odb
 	$(LAYOUT_FLOW) do-6_report do-gds
 endif
+
+# slack of the paths that ECO 1 changes, on this revision's DEF and sign-off's parasitics
+ECO_SLACK_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+eco-slack:
+	@mkdir -p $(CHECKS_DIR)
+	@for corner in $(ECO_SLACK_CORNERS); do \
+	  sram_corner=$$(echo $$corner | sed 's/m40C/m55C/'); \
+	  ECO_SLACK_CORNER=$$corner ECO_SLACK_PLATFORM=$(LAYOUT_PLATFORM) ECO_SLACK_DEF=$(FINAL_DEF) \
+	  ECO_SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef ECO_SLACK_SRAM_LEFS="$(LAYOUT_SRAMS)" \
+	  ECO_SLACK_SRAM_LIBS="$(foreach m,1P_256x48 1P_512x64 2P_256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_$$sram_corner.lib)" \
+	  openroad -no_init -exit scripts/eco_slack.tcl > $(CHECKS_DIR)/eco_slack_$$corner.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/eco_slack_$$corner.log; exit 1; }; \
+	  echo "== $$corner"; sed -n "/^paths through/,\$$p" $(CHECKS_DIR)/eco_slack_$$corner.log | grep -v WARNING; \
+	done
+
+.PHONY: eco-slack

@@ -8,7 +8,8 @@ VIEWS_NAME = humpback_tr$(if $(filter-out base,$(VIEWS_REVISION)),_$(VIEWS_REVIS
 VIEWS_SIGNOFF = build/signoff/$(VIEWS_NAME)
 VIEWS_CONFIG = signoff/$(VIEWS_NAME).toml
 VIEWS_SIGNOFF_SDC = constraints/humpback_tr.func.sdc
-VIEWS_BUILT = $(foreach revision,base final,$(if $(wildcard $(LAYOUT_HOME)/results/ihp-sg13g2/humpback_tr/$(revision)/6_final.odb),$(revision)))
+VIEWS_REVISIONS = base final final_spares final_eco1
+VIEWS_BUILT = $(foreach revision,$(VIEWS_REVISIONS),$(if $(wildcard $(LAYOUT_HOME)/results/ihp-sg13g2/humpback_tr/$(revision)/6_final.odb),$(revision)))
 
 # corners by the names of sign-off's parasitics, in the order slow, typical, fast
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -27,14 +28,14 @@ views_run = $(LAYOUT_FLOW) run NUM_CORES=$(VIEWS_THREADS) FLOW_VARIANT=$(VIEWS_R
   REPORTS_DIR=$(abspath $(VIEWS_WORK))/reports OBJECTS_DIR=$(abspath $(VIEWS_WORK))/objects \
   RUN_SCRIPT=$(abspath flow/$(1)) RUN_LOG_NAME_STEM=$(2) VIEWS_DATABASE=$(VIEWS_RESULTS)/6_final.odb $(3)
 
-.PHONY: views views-base views-final views-revision views-check views-check-liberty
+.PHONY: views $(addprefix views-,$(VIEWS_REVISIONS)) views-revision views-check views-check-liberty
 .PHONY: views-compare-macros views-compare-abstracts views-check-selftest views-check-access
 
 views:
 	@if [ -z "$(VIEWS_BUILT)" ]; then echo "views: no revision has a final database"; exit 1; fi
 	@for revision in $(VIEWS_BUILT); do $(MAKE) --no-print-directory views-$$revision || exit 1; done
 
-views-base views-final: views-%:
+$(addprefix views-,$(VIEWS_REVISIONS)): views-%:
 	$(MAKE) --no-print-directory views-revision VIEWS_REVISION=$*
 
 views-revision: $(VIEWS_FILES)
@@ -102,13 +103,20 @@ views-check-liberty: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/humpback_tr_$(co
 	done; exit $$status
 
 VIEWS_BASE_DEF = $(LAYOUT_HOME)/results/ihp-sg13g2/humpback_tr/base/6_final.def
-VIEWS_FINAL_DEF = $(LAYOUT_HOME)/results/ihp-sg13g2/humpback_tr/final/6_final.def
+VIEWS_COMPARED = $(or $(filter-out base,$(REVISION)),final)
 
+# srams, die, rows and pins of a later revision against the base's
 views-compare-macros:
-	python3 scripts/compare_macros.py $(VIEWS_BASE_DEF) $(VIEWS_FINAL_DEF) --lef $(LAYOUT_SRAMS)
+	python3 scripts/compare_macros.py $(VIEWS_BASE_DEF) $(LAYOUT_HOME)/results/ihp-sg13g2/humpback_tr/$(VIEWS_COMPARED)/6_final.def \
+	  --lef $(LAYOUT_SRAMS)
 
+# the final revision's abstract equals the base's, and those of its spare-cell and ECO databases its own
 views-compare-abstracts:
 	python3 scripts/compare_abstracts.py build/views/base/humpback_tr.lef build/views/final/humpback_tr.lef
+	@for revision in $(filter final_spares final_eco1,$(VIEWS_BUILT)); do \
+	  echo "python3 scripts/compare_abstracts.py build/views/final/humpback_tr.lef build/views/$$revision/humpback_tr.lef"; \
+	  python3 scripts/compare_abstracts.py build/views/final/humpback_tr.lef build/views/$$revision/humpback_tr.lef || exit 1; \
+	done
 
 # the chip's router on the abstract: a port facing each signal pin, every net routed in detail,
 # with the platform's tracks and with the block's own; $(1) LEF, $(2) tracks, $(3) output stem

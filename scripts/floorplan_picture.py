@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Picture of a placed or routed DEF in which the SRAMs, the requantizer region with its
-cells, and the other standard cells are drawn in their own colours."""
+cells, the other standard cells and the spare cells are drawn in their own colours."""
 
 import argparse
 import re
@@ -14,6 +14,8 @@ STYLE = {
     "cells": (0x9aa4b0, 0x9aa4b0),
     "region_cells": (0xe07b39, 0xe07b39),
     "srams": (0x2f5d9e, 0x1b3a66),
+    "spares": (0x1e9e4a, 0x0b5d27),
+    "used_spares": (0xd4148c, 0x7a0a50),
     "region": (None, 0xc0392b),
     "die": (None, 0x000000),
 }
@@ -54,6 +56,7 @@ def main():
     parser.add_argument("--outline", required=True, help="stem of the layout's outline files")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=480)
+    parser.add_argument("--used", help="file that names the spare cells a change took, one a line")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -61,6 +64,10 @@ def main():
     region_text = open(args.outline + ".tcl").read()
     region_box = [float(v) for v in re.search(r"outline\(region\) \{([^}]*)\}", region_text).group(1).split()]
     members = set(line.strip() for line in open(args.outline + "_region.txt"))
+    used = set(line.split()[0] for line in open(args.used)) if args.used else set()
+
+    # spare cells are a few um across, so each is drawn 6 um larger all round to show at this scale
+    margin = 6.0
 
     layout = db.Layout()
     layout.dbu = 0.001
@@ -78,6 +85,10 @@ def main():
         kind = "srams" if master.startswith("RM_IHPSG13") else ("region_cells" if name in members else "cells")
         top.shapes(layers[kind]).insert(db.DBox(x, y, x + width, y + height))
         counts[kind] += 1
+        if name.startswith("spare_") or name in used:
+            spare_kind = "used_spares" if name in used else "spares"
+            top.shapes(layers[spare_kind]).insert(db.DBox(x - margin, y - margin, x + width + margin, y + height + margin))
+            counts[spare_kind] += 1
     top.shapes(layers["region"]).insert(db.DPath([db.DPoint(region_box[0], region_box[1]), db.DPoint(region_box[2], region_box[1]),
                                                   db.DPoint(region_box[2], region_box[3]), db.DPoint(region_box[0], region_box[3]),
                                                   db.DPoint(region_box[0], region_box[1])], 4.0))
@@ -104,7 +115,7 @@ def main():
     height = round(args.width * (die[3] - die[1] + 10) / (die[2] - die[0] + 10))
     view.save_image(args.out, args.width, height)
     print(f"floorplan_picture: {counts['srams']} srams, {counts['region_cells']} region cells, "
-          f"{counts['cells']} other cells -> {args.out}")
+          f"{counts['cells']} other cells, {counts['spares']} spare cells, {counts['used_spares']} used -> {args.out}")
 
 
 if __name__ == "__main__":
