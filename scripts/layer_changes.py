@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Count the routing shapes that differ between two DEFs of one design, by layer and net."""
+"""Count the routing shapes that differ between two DEFs of one design, by layer (a via counts on its
+cut layer and both metals) and net."""
 
 import argparse
 import collections
@@ -22,9 +23,27 @@ def routed_shapes(path, section):
     return shapes
 
 
-def via_layers(via):
-    match = re.match(r"(Via\d|TopVia\d)", via)
-    return match.group(1) if match else via
+# a via's cut layer and the metals of its two enclosures
+VIA_LAYERS = {
+    "Via1": ("Via1", "Metal1", "Metal2"),
+    "Via2": ("Via2", "Metal2", "Metal3"),
+    "Via3": ("Via3", "Metal3", "Metal4"),
+    "Via4": ("Via4", "Metal4", "Metal5"),
+    "TopVia1": ("TopVia1", "Metal5", "TopMetal1"),
+    "TopVia2": ("TopVia2", "TopMetal1", "TopMetal2"),
+}
+
+
+def shape_layers(layer, points, via):
+    if via == "RECT" or not via:
+        return [layer]
+    match = re.match(r"(TopVia\d|Via\d)", via)
+    if not match:
+        raise SystemExit(f"layer_changes: via {via} of unknown layers")
+    layers = list(VIA_LAYERS[match.group(1)])
+    if points.count("(") > 1:
+        layers.append(layer)
+    return layers
 
 
 def main():
@@ -42,15 +61,9 @@ def main():
             difference = (before.get(name, collections.Counter()) - after.get(name, collections.Counter())) \
                 + (after.get(name, collections.Counter()) - before.get(name, collections.Counter()))
             for (layer, points, via), count in difference.items():
-                if via:
-                    changed_layers[via_layers(via)] += count
-                    changed_nets[via_layers(via)].add(name)
-                    if "(" in points and points.count("(") > 1:
-                        changed_layers[layer] += count
-                        changed_nets[layer].add(name)
-                else:
-                    changed_layers[layer] += count
-                    changed_nets[layer].add(name)
+                for changed in shape_layers(layer, points, via):
+                    changed_layers[changed] += count
+                    changed_nets[changed].add(name)
     print("layer       shapes  nets")
     for layer in sorted(changed_layers):
         print(f"{layer:<10} {changed_layers[layer]:>7} {len(changed_nets[layer]):>5}")

@@ -20,7 +20,7 @@ reason = "ECO 1 rewires spare cells of the spare-cell database: no base layer ch
 # the nets that the change rewires, with their neighbours that the router moves aside
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 60
 
 [[mode]]
 name = "func"
