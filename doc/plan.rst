@@ -412,3 +412,54 @@ The reference model holds a keep bit for each program and takes it per block. Th
      - ``zeroing,keep``
 
 In the write test the input is held before a chosen intra block until every earlier block has left, and the write is started between 12 cycles before and 24 cycles after the input is released, so that it lands on either side of the block's sample. The block's 16 level beats and its error block must all come from one of the two cases, every earlier block from the old one and every later block from the new one. The testbench checks that the write ended less than 64 cycles after the block's first level beat was taken, which places the next block's sample after the write, and that both outcomes were seen over the sweep.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are added to the final revision's routed layout, so that a late functional change can be made in metal alone. The base revision has none. The spare-cell database is made by a scripted stage on the final revision's routed database (flow/spares.tcl): every cell of that database keeps its place, the fill is removed, the spare islands go into free row space, fill is placed again with decoupling cells first, and only the nets whose pins changed are routed again. Its outline, pins, pin order and cell places are those of the final revision, which sign-off's frozen check compares.
+
+An island holds two scan flip-flops with reset (``sg13g2_sdfrbpq_1``), two ``mux2``, two ``nand2``, two ``nor2``, two inverters, an ``a21oi``, an ``o21ai``, an ``xor2``, an ``and2`` and a ``buf_4`` for long nets, 15 cells whose 29 inputs are tied low by four tie cells of at most eight loads each (the library's fanout limit). An island takes 288 um2.
+
+Islands lie on two grids. The requantizer region, which holds ``requant`` and ``regs``, gets a grid of 8 x 4 islands at 118.08 x 106.07 um, because late changes are likeliest there. The rest of the core gets a grid of 256.08 x 227.43 um, without the points inside the region or within 50 um of an SRAM, which keeps the islands out of the halos and of the channels in front of the SRAM pins that the routing needs. That gives 49 islands, 32 of them in the region. The floorplan check's ceiling of 60% on the final DEF bounds the count: the final revision is at 58.44%, and 1.56 points of the 1,815,597 um2 of free core are 28,300 um2. The 49 islands with 23 clock buffers (below) take 14,500 um2, 0.80 points, to 59.24%, and leave about half the margin for the change itself and for later repairs.
+
+The pitch bounds the wire that a change adds. A gate taken from the nearest island lies at most half a pitch in each direction from the point where it is needed, 112 um in the region and 242 um elsewhere, and the change's net runs there and back: about 225 um in the region and 480 um elsewhere. At the platform's 0.17 fF and 2.1 ohm per um that is 39 fF and 83 fF, about 0.15 ns and 0.3 ns more on a gate of unit drive at the slow corner, against the final revision's worst setup slack of 0.59 ns. A net that would take more uses the island's ``buf_4``.
+
+The spare flip-flops are clocked, reset and scanned like their neighbours, so that the scan shift check passes with the spares unused and after a change uses them:
+
+- clock: a leaf of the ``clk`` tree without a clock gate, with room for two more loads under the fanout limit of 8, among the 40 nearest flip-flops; where no leaf nearby has room, a copy of a leaf's buffer on the same parent net drives the island (23 islands).
+- reset and scan enable: the nets of the same kind of one of those flip-flops, never a tie cell's net, so that a spare that becomes a register resets with ``rst_n`` like the rest of the ``clk`` domain.
+- chain: the two flip-flops go ahead of one flip-flop of a chain near the island, the chain that has taken the fewest spares among the 300 nearest chain flip-flops, so that the chains stay within 2% (1,030 to 1,050 flip-flops).
+- data input: tied low until a change uses the flip-flop.
+
+A spare flip-flop that a change uses keeps its clock, reset, scan enable and chain place and takes the register's name, so the chain report only renames it.
+
+The decoupling cells take the free row space ahead of fill, the widest first: 46,249 ``sg13g2_decap_8`` and 9,877 ``sg13g2_decap_4``, which add 1.82 nF between the supplies at the typical corner (scripts/decap_capacitance.py, an AC simulation of each cell with the kit's models). The final revision has none. They are placed before the changed nets are routed.
+
+Layout of ECO 1
+~~~~~~~~~~~~~~~
+
+A scripted stage on the spare-cell database (flow/eco1.tcl) maps ECO 1 onto 25 spare cells, four flip-flops and 21 gates, and writes the ECO's database, GDS and netlist. No cell moves, and fill stays as it is. The change reads seven existing terms. The register outputs are taken from their own nets or from the nearest buffered copy, and the address decode and the request from nets of the final netlist that already carry them, which scripts/eco_nets.py finds by simulating the netlist on every combination of the address, state and synchronizer registers. Sign-off's equivalence check then proves the ECO's netlist equal to the synthesized ECO 1 RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - spares
+   * - KEEP_ISOLATED hit: the two address terms NANDed, joined by a NOR, and with the request, the access and its complement
+     - 3 ``nand2``, 1 ``nor2``, 1 inverter
+   * - write enable, read enable
+     - 1 ``and2``, 1 ``nor2``
+   * - KEEP_ISOLATED bits: hold or take write data
+     - 2 ``mux2``, 2 flip-flops
+   * - read-back into ``ack_rdata[1:0]``: the old next state OR the bit when read
+     - 2 ``a21oi``, 2 inverters
+   * - ERROR cleared for the register
+     - 1 ``and2``
+   * - program's bit, sample in stage 1, copy at the look-ahead's exit
+     - 3 ``mux2``, 2 ``and2``, 2 flip-flops
+   * - the rule reads ``ahead3.one`` only while the copy is 0
+     - 1 inverter, 1 ``and2``
+
+Where an island's ``and2`` is taken, a ``mux2`` serves as one, with its tied A0 left in place.
+
+A net that loses a pin loses its wires and is routed anew. A net that only gains a pin keeps its wire, and the router adds the branch. The changed nets are asked to stay on Metal2 to Metal4. The router may move neighbouring wires aside on the lower layers, so the masks that ECO 1 changes are found by comparing the two DEFs (scripts/layer_changes.py), and sign-off's frozen check holds the layers that it does not change. In run e03 nine masks changed, Metal1 to Metal5 and Via1 to Via4, and TopVia1, TopMetal1, TopVia2 and TopMetal2 are held with the base layers.

@@ -5,7 +5,7 @@ The spare-cell database is made by ``make REVISION=final_spares layout`` from th
 
 Three tries were needed before the stage ran through:
 
-* The first stopped because none of the 40 flip-flops nearest an island in the requantizer region had a clock leaf with room for two more loads: 1,030 of the 1,160 leaves already drive 7 or 8 sinks, and the library's fanout limit is 8. Where no leaf nearby has room, a copy of a leaf's buffer on the same parent net now drives the island (23 islands).
+* The first stopped because none of the 40 flip-flops nearest an island in the requantizer region had a clock leaf with room for two more loads: 1,030 of the 1,156 nets that clock flip-flops in the final revision already drive 7 or 8 sinks, and the library's fanout limit is 8. Where no leaf nearby has room, a copy of a leaf's buffer on the same parent net now drives the island (23 islands).
 * Decoupling cells alone could not fill every gap (``DPL-0002``, a gap of 13 sites, which neither 4- nor 7-site cells fill). The stage now places them itself, widest first, in every gap of every row, and the flow's fill takes the rest.
 * Reading the placed database showed that a spare flip-flop could take its reset from a tie-high net, since the acknowledge registers of ``regs`` have no reset and a tie drives their reset pins. Such nets are now passed over, so every spare resets with the ``clk`` domain.
 
