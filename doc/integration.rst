@@ -149,3 +149,12 @@ Offset tables (final revision)
 ------------------------------
 
 Software programs the offset tables only while the engine is stopped: it clears CTRL run, waits for STATUS idle, writes the eight words of INTRA_OFFSETS (0x100) and of INTER_OFFSETS (0x120), and sets run again. A write at any other time gets an ERROR response and changes nothing, and a read is always served. After ``rst_n`` every entry is 8, which rounds as the base revision's reset OFFSET does. OFFSET at 0x008 is gone in the final revision and answers ERROR (Humpback-tr interface, Final revision).
+
+Spare cells and ECO 1
+---------------------
+
+Release 1.1 adds two databases of the final revision. The spare-cell database is the final revision's layout with 49 spare islands and decoupling cells in its free rows (Humpback-tr specification, ECO 1, Spare cells), and is the final revision's candidate for the base layers. The ECO 1 database is made from it in metal alone. Both have the final revision's outline, pins and SRAM places, and their abstracts equal the final revision's line for line (``make views-check``), so the chip's floorplan and routing do not change. ``make views`` builds their views into ``build/views/final_spares`` and ``build/views/final_eco1``. The base revision has no spare cells.
+
+ECO 1 changes nine masks, Metal1 to Metal5 and Via1 to Via4 (run e03). Every base layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of the spare-cell database. Scan chains are 1,030 to 1,050 flip-flops long in both databases, because two spare flip-flops of each island sit in a chain, and the chains' order of flip-flops is the same in both.
+
+Software that uses ECO 1 writes KEEP_ISOLATED (0x030) with bit p set to keep the isolated levels of program p. A write takes effect from the next block of that program, or from the block in progress at the write, whichever the clock phase gives. A change that must apply from a known block is written while the engine is stopped. On release 1.0's final revision the address answers ERROR, so software can tell the two apart.
