@@ -157,4 +157,4 @@ Release 1.1 adds two databases of the final revision. The spare-cell database is
 
 ECO 1 changes nine masks, Metal1 to Metal5 and Via1 to Via4 (run e03). Every base layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of the spare-cell database. Scan chains are 1,030 to 1,050 flip-flops long in both databases, because two spare flip-flops of each island sit in a chain, and the chains' order of flip-flops is the same in both.
 
-Software that uses ECO 1 writes KEEP_ISOLATED (0x030) with bit p set to keep the isolated levels of program p. A write takes effect from the next block of that program, or from the block in progress at the write, whichever the clock phase gives. A change that must apply from a known block is written while the engine is stopped. On release 1.0's final revision the address answers ERROR, so software can tell the two apart.
+Software that uses ECO 1 writes KEEP_ISOLATED (0x030) with bit p set to keep the isolated levels of program p. The one block that takes its setting while a write is performed gets the old or the new setting whole, depending on the clocks' phase, and every later block gets the new one. A change that must apply from a known block is written while the engine is stopped. On release 1.0's final revision the address answers ERROR, so software can tell the two apart.
