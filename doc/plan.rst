@@ -411,7 +411,7 @@ The reference model holds a keep bit for each program and takes it per block. Th
    * - a write while the engine runs: the block that meets it takes the old or the new setting whole, every other block exactly the model's
      - ``zeroing,keep``
 
-In the write test the input is held before a chosen intra block until every earlier block has left, and the write is started between 12 cycles before and 24 cycles after the input is released, so that it lands on either side of the block's sample. The block's 16 level beats and its error block must all come from one of the two cases, every earlier block from the old one and every later block from the new one. The testbench checks that the write ended less than 64 cycles after the block's first level beat was taken, which places the next block's sample after the write, and that both outcomes were seen over the sweep.
+In the write test the input is held before a chosen intra block until every earlier block has left, and the write is started 4 to 28 cycles after the input is released, so that it lands on either side of the block's sample. The block's 16 level beats and its error block must all come from one of the two cases, every earlier block from the old one and every later block from the new one. The testbench checks that the write ended less than 64 cycles after the block's first level beat was taken, which places the next block's sample after the write, and that both outcomes were seen over the sweep.
 
 Spare cells
 ~~~~~~~~~~~

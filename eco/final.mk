@@ -54,6 +54,12 @@ $(FINAL_ECO1_SRC)/.patched: build/final_eco1/stamps/src.sha1
 
 final_eco1-src: $(FINAL_ECO1_SRC)/.patched
 
+# the generator's ECO 1 cases must equal those that the patches bring
+final_eco1-cases: final_eco1-src
+	rm -rf build/final_eco1/cases
+	python3 model/make_cases.py --revision final_eco1 --out build/final_eco1/cases > /dev/null
+	diff -r --exclude=README.rst --exclude=shift_matrices.hex build/final_eco1/cases $(FINAL_ECO1_SRC)/tests/cases
+
 build/final_eco1/sim/files.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' +define+FUNCTIONAL $(addprefix +incdir+,$(BENCH_INC)) $(RTL) $(SIM_MODELS) $(BENCH) > $@.new
@@ -62,4 +68,4 @@ build/final_eco1/sim/files.f: FORCE
 final_eco1-sim:
 	$(MAKE) --no-print-directory REVISION=final_eco1 final_eco1-src sim-runs
 
-.PHONY: final-src final-cases final-sim final_eco1-src final_eco1-sim
+.PHONY: final-src final-cases final-sim final_eco1-src final_eco1-cases final_eco1-sim
