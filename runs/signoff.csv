@@ -27,3 +27,31 @@ humpback_tr_final,setup_slack_ns,0.587115
 humpback_tr_final,synth_cells,57720
 humpback_tr_final,timed_endpoints,50871
 humpback_tr_final,wire_length_um,4.21437e+06
+humpback_tr_final_eco1,bench_block_cycles,192.55
+humpback_tr_final_eco1,cell_area_um2,1.07556e+06
+humpback_tr_final_eco1,core_area_um2,2.79553e+06
+humpback_tr_final_eco1,die_area_um2,2.8244e+06
+humpback_tr_final_eco1,excepted_endpoints,18098
+humpback_tr_final_eco1,exceptions,10
+humpback_tr_final_eco1,hold_slack_ns,0.018591
+humpback_tr_final_eco1,max_delays_ns,8
+humpback_tr_final_eco1,period_ns,8.474
+humpback_tr_final_eco1,power_mw,82.2045
+humpback_tr_final_eco1,setup_slack_ns,0.584312
+humpback_tr_final_eco1,synth_cells,57705
+humpback_tr_final_eco1,timed_endpoints,51271
+humpback_tr_final_eco1,wire_length_um,4.24632e+06
+humpback_tr_final_spares,bench_block_cycles,192.55
+humpback_tr_final_spares,cell_area_um2,1.07556e+06
+humpback_tr_final_spares,core_area_um2,2.79553e+06
+humpback_tr_final_spares,die_area_um2,2.8244e+06
+humpback_tr_final_spares,excepted_endpoints,18094
+humpback_tr_final_spares,exceptions,10
+humpback_tr_final_spares,hold_slack_ns,0.01859
+humpback_tr_final_spares,max_delays_ns,8
+humpback_tr_final_spares,period_ns,8.474
+humpback_tr_final_spares,power_mw,82.2018
+humpback_tr_final_spares,setup_slack_ns,0.584486
+humpback_tr_final_spares,synth_cells,57720
+humpback_tr_final_spares,timed_endpoints,51263
+humpback_tr_final_spares,wire_length_um,4.24195e+06
