@@ -23,3 +23,7 @@ release-1 base,sign-off,0.70,0.00,0.04,,0,977054
 release-1 final,sign-off,0.59,0.00,0.03,,0,1061063
 e02 final_spares,sign-off,0.58,0.00,0.02,,0,1075564
 e03 final_eco1,sign-off,0.58,0.00,0.02,,0,1075564
+release-2 base,sign-off,0.70,0.00,0.04,,0,977054
+release-2 final,sign-off,0.59,0.00,0.03,,0,1061063
+release-2 final_spares,sign-off,0.58,0.00,0.02,,0,1075564
+release-2 final_eco1,sign-off,0.58,0.00,0.02,,0,1075564
