@@ -36,7 +36,7 @@ The block is flat, so no flat timing across a hierarchy applies.
 
 ## Status
 
-**Release 1.1** is commit 1aada7c, with the commit that records it. From a fresh clone of 1aada7c with an empty HOME, `make signoff SIGNOFF_ARGS="--release -j 4"` built all four configurations and gave SIGNOFF PASS for each with the release bars, nothing open, and every own check of each passed, in 64 minutes (runs/release-2.rst). Base and final are release 1.0's layouts, rebuilt by the same make; the spare-cell database is the final revision's candidate for the base layers, and ECO 1 changes Metal1 to Metal5 and Via1 to Via4 on it.
+**Release 1.1** is commit 1aada7c, with the commit that records it (00b0ac3). From a fresh clone of 1aada7c with an empty HOME, `make signoff SIGNOFF_ARGS="--release -j 4"` built all four configurations and gave SIGNOFF PASS for each with the release bars, nothing open, and every own check of each passed, in 64 minutes (runs/release-2.rst). Base and final are release 1.0's layouts, rebuilt by the same make; the spare-cell database is the final revision's candidate for the base layers, and ECO 1 changes Metal1 to Metal5 and Via1 to Via4 on it.
 
 **Release 1.0** is commit d336e86, with the commit that records it (e763938). From a fresh clone of d336e86 with an empty HOME, `make signoff SIGNOFF_ARGS="--release -j 7"` gave SIGNOFF PASS for both configurations with the release bars, nothing open, and every own check of each passed, in 23 minutes (runs/release-1.rst). Releases are named by commit: the repository has no tags.
 
