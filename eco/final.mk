@@ -69,3 +69,36 @@ final_eco1-sim:
 	$(MAKE) --no-print-directory REVISION=final_eco1 final_eco1-src sim-runs
 
 .PHONY: final-src final-cases final-sim final_eco1-src final_eco1-cases final_eco1-sim
+
+# the low-power revision: ECO 1's sources with eco/final_lp.patch on top, which changes rtl/ only
+FINAL_LP_SRC := build/final_lp/src
+FINAL_LP_PATCHES := eco/final.patch eco/final_eco1.patch eco/final_lp.patch
+
+build/final_lp/stamps/src.sha1: FORCE
+	$(call content_stamp,$(FINAL_COPIED) $(FINAL_LP_PATCHES),$(sort $(shell find $(FINAL_COPIED) -type f)) $(FINAL_LP_PATCHES))
+
+$(FINAL_LP_SRC)/.patched: build/final_lp/stamps/src.sha1
+	$(call patched_copy,$(FINAL_LP_SRC),$(FINAL_LP_PATCHES))
+
+# the bench reads ECO 1's cases from ECO 1's copy
+final_lp-src: $(FINAL_LP_SRC)/.patched final_eco1-src
+
+# the revision's bench and cases must be ECO 1's, byte for byte
+BENCH_COMPARE = python3 scripts/compare_bench.py --reference $(FINAL_ECO1_SRC) --revision $(FINAL_LP_SRC) tb tests/cases
+
+final_lp-bench-same: final_lp-src
+	$(BENCH_COMPARE)
+
+# a copy with one byte changed in the bench, and one with a case file missing, must both fail
+final_lp-bench-same-selftest: final_lp-src
+	python3 scripts/compare_bench.py --selftest --reference $(FINAL_ECO1_SRC) --revision $(FINAL_LP_SRC) tb tests/cases
+
+build/final_lp/sim/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' +define+FUNCTIONAL $(addprefix +incdir+,$(BENCH_INC)) $(RTL) $(SIM_MODELS) $(BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+final_lp-sim:
+	$(MAKE) --no-print-directory REVISION=final_lp final_lp-src sim-runs
+
+.PHONY: final_lp-src final_lp-bench-same final_lp-bench-same-selftest final_lp-sim
