@@ -8,7 +8,8 @@ comma := ,
 
 # revision: base; final (the base with eco/final.patch, laid out in the base's floorplan); final_spares
 # (the final layout with spare cells); final_eco1 (the final with eco/final_eco1.patch, made in metal on
-# the spare cells)
+# the spare cells); final_lp (ECO 1 with eco/final_lp.patch, clock gated, in a new layout of the base's
+# floorplan, final_lp_full, with spare cells added)
 REVISION ?= base
 ifeq ($(REVISION),base)
   DESIGN_JSON := design.json
@@ -45,8 +46,26 @@ else ifeq ($(REVISION),final_eco1)
     --out $(LAYOUT_RESULTS)/eco_nets.tcl
   LAYOUT_SCRIPTED_ARGS = ECO_NETS=$(LAYOUT_RESULTS)/eco_nets.tcl
   FLOORPLAN_PICTURE_ARGS = --used $(LAYOUT_RESULTS)/eco1_used.txt
+else ifeq ($(REVISION),final_lp_full)
+  DESIGN_JSON := design_final_lp.json
+  REVISION_BUILD := build/final_lp_full
+  SYNTH_BUILD := build/final_lp
+  SIGNOFF_CONFIG := signoff/humpback_tr_final_lp.toml
+  LAYOUT_VARIANT := final_lp_full
+  LAYOUT_START := base
+  LAYOUT_REGION_ARGS := --region-density 0.60 --region-blockage 0
+else ifeq ($(REVISION),final_lp)
+  DESIGN_JSON := design_final_lp.json
+  REVISION_BUILD := build/final_lp
+  SIGNOFF_CONFIG := signoff/humpback_tr_final_lp.toml
+  LAYOUT_VARIANT := final_lp
+  LAYOUT_OUTLINE_VARIANT := final_lp_full
+  LAYOUT_SCRIPTED := spares.tcl
+  LAYOUT_SCRIPTED_START := final_lp_full
+  LAYOUT_SCRIPTED_INPUTS := flow/global_route.tcl
+  LAYOUT_SCRIPTED_ARGS = SPARES_HOLD_REPAIR=1 SCRIPTED_START_SDC=$(LAYOUT_SCRIPTED_FROM)/6_final.sdc
 else
-  $(error REVISION must be base, final, final_spares or final_eco1)
+  $(error REVISION must be base, final, final_spares, final_eco1, final_lp_full or final_lp)
 endif
 SYNTH_BUILD ?= $(REVISION_BUILD)
 
