@@ -345,6 +345,83 @@ foreach site $sites {
 
 # legalize the islands alone
 detailed_placement -max_displacement {60 20}
+
+# Hold on the chain links, to the margin of the flow's own repair, which the spares never see.
+# Delay cells go only in front of the links' scan inputs, so no other net changes.
+if {[info exists ::env(SPARES_HOLD_REPAIR)]} {
+  source $::env(SCRIPTS_DIR)/util.tcl
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_sdc $::env(SCRIPTED_START_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+
+  # Timed on the start database's global routes, which follow the clock tree's detours. On the
+  # final revision, placement estimates gave its worst link 0.12 ns of hold where extraction finds 0.03.
+  estimate_parasitics -global_routing
+
+  # scan inputs of the spares and their successors, with a stem for delay cell names
+  set links {}
+  dict for {successor spares} $inserted {
+    foreach spare $spares {
+      lappend links [list $spare hold_${spare}]
+    }
+    lappend links [list $successor hold_[lindex $spares end]_q]
+  }
+
+  # the islands keep their places, and only the delay cells are legalized
+  foreach inst $spare_insts {
+    $inst setPlacementStatus FIRM
+  }
+
+  set hold_margin $::env(HOLD_SLACK_MARGIN)
+  set hold_master sg13g2_dlygate4sd1_1
+  set hold_limit 4
+  set hold_insts {}
+  set repaired 0
+  set worst_before Inf
+  foreach link $links {
+    lassign $link name stem
+    set pin [get_pins $name/SCD]
+    set slack [get_property $pin slack_min]
+    set worst_before [expr {min($worst_before, $slack)}]
+    if {$slack >= $hold_margin} {
+      continue
+    }
+    incr repaired
+    set count 0
+    while {$slack < $hold_margin && $count < $hold_limit} {
+      set buffer [insert_buffer -buffer_cell $hold_master -load_pins $pin \
+        -buffer_name $stem -net_name ${stem}_net]
+      set inst [$block findInst [get_full_name $buffer]]
+      lappend hold_insts $inst
+      foreach term {A X} {
+        set net [[$inst findITerm $term] getNet]
+        dict set touched [$net getName] $net
+      }
+      incr count
+      set slack [get_property $pin slack_min]
+    }
+    if {$slack < $hold_margin} {
+      puts [format "spares: warning: hold at %s/SCD is %.3f ns after %d delay cells" $name $slack $count]
+    }
+  }
+
+  # delay cells legalized like the islands, then held like them
+  detailed_placement -max_displacement {60 20}
+  foreach inst $hold_insts {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
+
+  estimate_parasitics -global_routing
+  set worst_after Inf
+  foreach link $links {
+    set worst_after [expr {min($worst_after, [get_property [get_pins [lindex $link 0]/SCD] slack_min])}]
+  }
+  puts [format "spares: hold on %d links, %d repaired with %d delay cells; worst link hold %.3f ns before, %.3f ns after" \
+    [llength $links] $repaired [llength $hold_insts] $worst_before $worst_after]
+}
+
 foreach item $held {
   lassign $item inst status
   $inst setPlacementStatus $status
