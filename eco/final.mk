@@ -102,3 +102,24 @@ final_lp-sim:
 	$(MAKE) --no-print-directory REVISION=final_lp final_lp-src sim-runs
 
 .PHONY: final_lp-src final_lp-bench-same final_lp-bench-same-selftest final_lp-sim
+
+# how often each gated register's gate opens in the workload's power window
+ACTIVITY_LOG = build/final_lp/activity/workload.log
+
+final_lp-activity: final_lp-src build/final_lp/sim/files.f
+	@mkdir -p $(dir $(ACTIVITY_LOG))
+	$(ACTIVITY_SIM) +test=workload +period_ns=8.474 > $(ACTIVITY_LOG) 2>&1
+	grep -q '^BENCH PASS' $(ACTIVITY_LOG)
+	python3 scripts/enable_activity.py $(ACTIVITY_LOG) --flops $$(awk '$$1 == "flops" { print $$2 }' build/final_lp/synth/summary.txt) \
+	  --gates $$(grep -c 'sg13g2_slgcp_1 .*g_group' build/final_lp/synth/humpback_tr.v) | tee build/final_lp/activity/enable_activity.txt
+
+# a log with one probe line cut short must fail
+final_lp-activity-selftest:
+	@mkdir -p build/final_lp/activity
+	@{ grep '^ENABLE' $(ACTIVITY_LOG) | head -3; grep '^ENABLE' $(ACTIVITY_LOG) | sed -n 4p | cut -d' ' -f1-3; } > build/final_lp/activity/bad.log
+	@if python3 scripts/enable_activity.py build/final_lp/activity/bad.log > build/final_lp/activity/bad.txt; then \
+	  echo "enable activity selftest: FAIL (a cut line passed)"; exit 1; fi
+	@grep '^unread' build/final_lp/activity/bad.txt
+	@echo "enable activity selftest: PASS"
+
+.PHONY: final_lp-activity final_lp-activity-selftest
