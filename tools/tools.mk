@@ -36,6 +36,10 @@ $(REVISION_BUILD)/equiv/pass: $(REVISION_BUILD)/stamps/equiv.sha1
 	grep -o 'Verdict: .*' $(EQUIV_DIR)/run.log
 	touch $@
 
+# the workload with the enable probes bound into every gated register
+ACTIVITY_SIM = poppy sim -f build/final_lp/sim/files.f tests/activity/enable_activity.sv --timescale 1ns/1ps \
+  --top $(BENCH_TOP) --seed 1 --threads 4
+
 # every run of the revision's testbench, in four states
 sim-runs: $(REVISION_BUILD)/sim/files.f
 	python3 scripts/run_bench.py --design $(DESIGN_JSON) --logs $(REVISION_BUILD)/sim/runs \
