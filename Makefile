@@ -54,6 +54,7 @@ else ifeq ($(REVISION),final_lp_full)
   LAYOUT_VARIANT := final_lp_full
   LAYOUT_START := base
   LAYOUT_REGION_ARGS := --region-density 0.60 --region-blockage 0
+  LAYOUT_VARIANT_ARGS := LAYOUT_GATE_GROUPS=1
 else ifeq ($(REVISION),final_lp)
   DESIGN_JSON := design_final_lp.json
   REVISION_BUILD := build/final_lp

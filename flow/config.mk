@@ -76,6 +76,10 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_ARGS = $(LAYOUT_CTS_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LAYOUT_FLOW)/cts_srams.tcl
+# the low-power revision's clock gates take their flip-flops by place first
+ifneq ($(LAYOUT_GATE_GROUPS),)
+export PRE_CTS_TCL = $(LAYOUT_FLOW)/cts_gates.tcl
+endif
 export POST_CTS_TCL = $(LAYOUT_FLOW)/post_cts.tcl
 export LAYOUT_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
