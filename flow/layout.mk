@@ -18,7 +18,7 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: layout-outline outline-freeze layout-start layout-floorplan layout-place layout-cts layout-grt layout-route layout-final
-.PHONY: floorplan-picture layout-picture readme-picture layout-timing layout-check layout-check-selftest place floorplan-check layout
+.PHONY: floorplan-picture layout-picture readme-picture layout-timing layout-gating layout-check layout-check-selftest place floorplan-check layout
 
 # what the rest of the build reads: the placed design, and the final one for sign-off
 PLACED_DEF = $(LAYOUT_RESULTS)/3_5_place_dp.def
@@ -118,6 +118,12 @@ layout-check-selftest:
 layout-timing:
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=$(LAYOUT_STAGE)_timing \
 	  LAYOUT_STAGE=$(LAYOUT_STAGE) LAYOUT_STAGE_SDC=$(LAYOUT_STAGE_SDC) $(if $(LAYOUT_CONGESTION),LAYOUT_CONGESTION=1)
+
+# the gated clock tree's spread, the hold of the srams' inputs from gated registers and the
+# setup of the gates' enables, at a saved stage
+layout-gating:
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/gating_report.tcl) RUN_LOG_NAME_STEM=$(LAYOUT_STAGE)_gating \
+	  LAYOUT_STAGE=$(LAYOUT_STAGE) LAYOUT_STAGE_SDC=$(LAYOUT_STAGE_SDC)
 
 # the README's picture of the routed block
 readme-picture:

@@ -31,6 +31,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# With many clock gates, the tree makes their leaves early by a gate's delay, and an sram on
+# such a leaf came 0.14 ns ahead of every register. Only leaves of flip-flops are taken then.
+if {[info exists ::env(LAYOUT_GATE_GROUPS)]} {
+  set leaves [lmap net $leaves {
+    set gates 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] findMTerm GCLK] ne "NULL"} {
+        incr gates
+      }
+    }
+    expr {$gates == 0 ? $net : [continue]}
+  }]
+}
+
 foreach {name pin} $::sram_clock_pins {
   set iterm [[$block findInst $name] findITerm $pin]
   set x [[$iterm getBBox] xMin]

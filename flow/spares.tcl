@@ -93,6 +93,7 @@ close $chain_file
 
 # flip-flops on the free clk tree, which may lend their clock, reset and scan enable
 set anchors {}
+set domain_anchors {}
 set source_of [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
@@ -105,6 +106,9 @@ foreach inst [$block getInsts] {
   }
   if {[dict get $source_of $name] eq {clk 0}} {
     lappend anchors [concat [center $inst] [list $inst]]
+  }
+  if {[lindex [dict get $source_of $name] 0] eq "clk"} {
+    lappend domain_anchors [concat [center $inst] [list $inst]]
   }
 }
 puts "spares: [llength $anchors] flip-flops on the free clk tree"
@@ -183,8 +187,8 @@ foreach point [grid [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $
 puts "spares: [llength $sites] islands"
 
 # nearest anchors, and a net of theirs with room that a tie cell does not drive
-proc nearest_anchors {x y count} {
-  global anchors
+proc nearest_anchors {x y count {kind anchors}} {
+  upvar #0 $kind anchors
   set keyed [lmap anchor $anchors {
     lassign $anchor ax ay inst
     list [expr {abs($ax - $x) + abs($ay - $y)}] $inst
@@ -298,8 +302,14 @@ foreach site $sites {
   set near [nearest_anchors [expr {$x + $offset / 2}] $y 40]
   set flop_count [llength $flops]
   set clock_net [clock_net_for $near $flop_count "${name_prefix}_clock"]
-  set reset_net [net_with_room $near RESET_B $flop_count]
-  set enable_net [net_with_room $near SCE $flop_count]
+  # Behind clock gates few flip-flops stay on the free tree, and their reset and scan enable
+  # nets can all be full. Those of gated flip-flops of the clk domain serve as well.
+  if {[catch {net_with_room $near RESET_B $flop_count} reset_net]} {
+    set reset_net [net_with_room [nearest_anchors [expr {$x + $offset / 2}] $y 40 domain_anchors] RESET_B $flop_count]
+  }
+  if {[catch {net_with_room $near SCE $flop_count} enable_net]} {
+    set enable_net [net_with_room [nearest_anchors [expr {$x + $offset / 2}] $y 40 domain_anchors] SCE $flop_count]
+  }
   foreach net [list $clock_net $reset_net $enable_net] {
     dict set touched [$net getName] $net
   }
