@@ -192,7 +192,8 @@ CLOCK_TREE_CORNERS = slow typ fast
 
 # every later revision's srams, die, rows and pins must equal the base's
 OWN_CHECKS = scan-shift clock-tree xcheck floorplan-final power-sources-check \
-  $(if $(filter-out base,$(REVISION)),views-compare-macros) $(if $(filter final_spares final_eco1,$(REVISION)),eco-slack)
+  $(if $(filter-out base,$(REVISION)),views-compare-macros) $(if $(filter final_spares final_eco1,$(REVISION)),eco-slack) \
+  $(if $(filter final_lp,$(REVISION)),region-slack final_lp-bench-same)
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \

@@ -174,4 +174,16 @@ eco-slack:
 	  echo "== $$corner"; sed -n "/^paths through/,\$$p" $(CHECKS_DIR)/eco_slack_$$corner.log | grep -v WARNING; \
 	done
 
-.PHONY: eco-slack
+# setup slack of the paths that start or end in the requantizer and the register block, which
+# must keep 0.6 ns for later changes on the spare islands
+REGION_SLACK_MARGIN ?= 0.6
+region-slack:
+	@mkdir -p $(CHECKS_DIR)
+	@sram_libs="$(foreach m,1P_256x48 1P_512x64 2P_256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)"; \
+	REGION_SLACK_CORNER=slow_1p08V_125C REGION_SLACK_PLATFORM=$(LAYOUT_PLATFORM) REGION_SLACK_DEF=$(FINAL_DEF) \
+	REGION_SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef REGION_SLACK_SRAM_LEFS="$(LAYOUT_SRAMS)" \
+	REGION_SLACK_SRAM_LIBS="$$sram_libs" REGION_SLACK_MARGIN=$(REGION_SLACK_MARGIN) \
+	openroad -no_init -exit scripts/region_slack.tcl > $(CHECKS_DIR)/region_slack.log 2>&1; status=$$?; \
+	sed -n '/^unit/,$$p' $(CHECKS_DIR)/region_slack.log; grep '^FAIL' $(CHECKS_DIR)/region_slack.log; exit $$status
+
+.PHONY: eco-slack region-slack
