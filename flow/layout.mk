@@ -186,4 +186,11 @@ region-slack:
 	openroad -no_init -exit scripts/region_slack.tcl > $(CHECKS_DIR)/region_slack.log 2>&1; status=$$?; \
 	sed -n '/^unit/,$$p' $(CHECKS_DIR)/region_slack.log; grep '^FAIL' $(CHECKS_DIR)/region_slack.log; exit $$status
 
-.PHONY: eco-slack region-slack
+# a margin above the clock period must fail
+region-slack-selftest:
+	@if $(MAKE) --no-print-directory region-slack REGION_SLACK_MARGIN=9.0 CHECKS_DIR=$(CHECKS_DIR)/region_slack_selftest \
+	  > /dev/null 2>&1; then echo "region slack selftest: FAIL (a margin of 9 ns passed)"; exit 1; fi
+	@grep -q '^region slack: FAIL' $(CHECKS_DIR)/region_slack_selftest/region_slack.log
+	@echo "region slack selftest: PASS"
+
+.PHONY: eco-slack region-slack region-slack-selftest

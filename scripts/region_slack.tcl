@@ -41,7 +41,13 @@ foreach unit {u_requant u_regs} {
       puts "FAIL region_slack.tcl: no timed path $side $unit"
       exit 1
     }
+    # one path for each path group: the least of them
     set path [lindex $worst 0]
+    foreach candidate $worst {
+      if {[get_property $candidate slack] < [get_property $path slack]} {
+        set path $candidate
+      }
+    }
     set slack [get_property $path slack]
     puts [format "%-14s %-6s %9.3f %9d  %s -> %s" $unit $side $slack [llength $paths] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
