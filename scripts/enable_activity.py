@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-LINE = re.compile(r"^ENABLE (\S+) (\d+) (\d+) (\d+)$")
+LINE = re.compile(r"^ENABLE (\S+) (\d+) (\d+) (\d+) (\d+)$")
 
 
 def group_name(path):
@@ -23,13 +23,13 @@ def read(log):
             if not match:
                 bad.append(f"line {number}: {line.strip()[:80]}")
                 continue
-            path, width, opened, cycles = match.group(1), *map(int, match.groups()[1:])
+            path, width, gates, opened, cycles = match.group(1), *map(int, match.groups()[1:])
             if cycles == 0 or opened > cycles:
                 bad.append(f"line {number}: {opened} of {cycles} cycles")
                 continue
             group = groups.setdefault(group_name(path), {"registers": 0, "gates": 0, "flops": 0, "opened": 0, "cycles": 0})
             group["registers"] += 1
-            group["gates"] += (width + 7) // 8
+            group["gates"] += gates
             group["flops"] += width
             group["opened"] += opened
             group["cycles"] += cycles

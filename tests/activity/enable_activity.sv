@@ -1,6 +1,7 @@
 // cycles in which each gated register's gate opens, counted over the power window
 module enable_activity #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int GATES = 1
 ) (
   input logic clk,
   input logic rst_n,
@@ -27,12 +28,12 @@ module enable_activity #(
   end
 
   final begin
-    $display("ENABLE %m %0d %0d %0d", WIDTH, opened, cycles);
+    $display("ENABLE %m %0d %0d %0d %0d", WIDTH, GATES, opened, cycles);
   end
 
 endmodule
 
-bind gated_reg enable_activity #(.WIDTH(WIDTH)) u_activity (
+bind gated_reg enable_activity #(.WIDTH(WIDTH), .GATES(GROUPS)) u_activity (
   .clk    (clk),
   .rst_n  (rst_n),
   .enable (enable)
