@@ -54,7 +54,7 @@ else ifeq ($(REVISION),final_lp_full)
   LAYOUT_VARIANT := final_lp_full
   LAYOUT_START := base
   LAYOUT_REGION_ARGS := --region-density 0.60 --region-blockage 0
-  LAYOUT_VARIANT_ARGS := LAYOUT_GATE_GROUPS=1
+  LAYOUT_VARIANT_ARGS := LAYOUT_GATE_GROUPS=1 LAYOUT_DRAM_CAPTURE=1
 else ifeq ($(REVISION),final_lp)
   DESIGN_JSON := design_final_lp.json
   REVISION_BUILD := build/final_lp
@@ -154,18 +154,26 @@ check-final-eco1:
 	$(MAKE) --no-print-directory REVISION=final_eco1 final_eco1-src
 	signoff run signoff/humpback_tr_final_eco1.toml --only lock,design,bench --out build/signoff/final_eco1_function_ci
 
+# the low-power revision's function checks in CI, and its bench and cases against ECO 1's
+check-final-lp:
+	$(MAKE) --no-print-directory REVISION=final_lp final_lp-src final_lp-bench-same final_lp-bench-same-selftest
+	signoff run signoff/humpback_tr_final_lp.toml --only lock,design,bench --out build/signoff/final_lp_function_ci
+
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff/early
 
-# Every revision is built, each later one from the routed database before it, and then all four
+# Every revision is built, each later one from the routed database before it, and then all five
 # are signed off side by side. The own checks run even when sign-off fails, so that one run shows both.
-SIGNOFF_REVISIONS = base final final_spares final_eco1
+SIGNOFF_REVISIONS = base final final_spares final_eco1 final_lp
 
 signoff:
 	$(MAKE) --no-print-directory REVISION=base synth layout
 	$(MAKE) --no-print-directory REVISION=final synth layout
 	$(MAKE) --no-print-directory REVISION=final_spares layout
 	$(MAKE) --no-print-directory REVISION=final_eco1 synth layout
+	$(MAKE) --no-print-directory REVISION=final_lp synth
+	$(MAKE) --no-print-directory REVISION=final_lp_full layout
+	$(MAKE) --no-print-directory REVISION=final_lp layout
 	@mkdir -p build/checks
 	@pids=""; for revision in $(SIGNOFF_REVISIONS); do \
 	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision > build/checks/signoff_$$revision.log 2>&1 & \
@@ -245,7 +253,7 @@ clock-tree-selftest: $(FINAL_DEF) $(SCAN_CHAINS)
 	else echo "WRONG $$register on the port passed or did not run"; echo "clock tree selftest: FAIL"; exit 1; fi
 
 # continuous integration: every step runs, and the summary counts them
-CI_STEPS = model unit check-function check-final check-final-eco1 synth $(if $(PLACED_DEF),place) equiv early $(if $(PLACED_DEF),floorplan-check)
+CI_STEPS = model unit check-function check-final check-final-eco1 check-final-lp synth $(if $(PLACED_DEF),place) equiv early $(if $(PLACED_DEF),floorplan-check)
 
 ci:
 	@mkdir -p build/ci
@@ -264,5 +272,5 @@ clean:
 
 FORCE:
 
-.PHONY: all model synth sim sim-runs equiv check-function check-final check-final-eco1 early signoff signoff-revision ci clean power-sources power-sources-check FORCE
+.PHONY: all model synth sim sim-runs equiv check-function check-final check-final-eco1 check-final-lp early signoff signoff-revision ci clean power-sources power-sources-check FORCE
 .PHONY: own-checks own-checks-selftest floorplan-final clock-tree clock-tree-selftest

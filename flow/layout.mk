@@ -186,6 +186,18 @@ region-slack:
 	openroad -no_init -exit scripts/region_slack.tcl > $(CHECKS_DIR)/region_slack.log 2>&1; status=$$?; \
 	sed -n '/^unit/,$$p' $(CHECKS_DIR)/region_slack.log; grep '^FAIL' $(CHECKS_DIR)/region_slack.log; exit $$status
 
+# worst setup paths from ports to registers, as PATH_FROM and PATH_TO name them
+PATH_FROM ?= dram_rd_rsp_data*
+PATH_TO ?= u_fetch.*fill_entries*
+path-report:
+	@mkdir -p $(CHECKS_DIR)
+	@sram_libs="$(foreach m,1P_256x48 1P_512x64 2P_256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)"; \
+	PATH_REPORT_CORNER=slow_1p08V_125C PATH_REPORT_PLATFORM=$(LAYOUT_PLATFORM) PATH_REPORT_DEF=$(FINAL_DEF) \
+	PATH_REPORT_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef PATH_REPORT_SRAM_LEFS="$(LAYOUT_SRAMS)" \
+	PATH_REPORT_SRAM_LIBS="$$sram_libs" PATH_REPORT_FROM='$(PATH_FROM)' PATH_REPORT_TO='$(PATH_TO)' \
+	openroad -no_init -exit scripts/path_report.tcl > $(CHECKS_DIR)/path_report.log 2>&1; status=$$?; \
+	grep -v '^\[WARNING' $(CHECKS_DIR)/path_report.log | sed -n '/^Startpoint/,$$p'; exit $$status
+
 # a margin above the clock period must fail
 region-slack-selftest:
 	@if $(MAKE) --no-print-directory region-slack REGION_SLACK_MARGIN=9.0 CHECKS_DIR=$(CHECKS_DIR)/region_slack_selftest \
@@ -193,4 +205,4 @@ region-slack-selftest:
 	@grep -q '^region slack: FAIL' $(CHECKS_DIR)/region_slack_selftest/region_slack.log
 	@echo "region slack selftest: PASS"
 
-.PHONY: eco-slack region-slack region-slack-selftest
+.PHONY: eco-slack region-slack region-slack-selftest path-report

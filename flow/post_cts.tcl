@@ -31,47 +31,98 @@ foreach inst [$block getInsts] {
   }
 }
 
-# With many clock gates, the tree makes their leaves early by a gate's delay, and an sram on
-# such a leaf came 0.14 ns ahead of every register. Only leaves of flip-flops are taken then.
-if {[info exists ::env(LAYOUT_GATE_GROUPS)]} {
-  set leaves [lmap net $leaves {
-    set gates 0
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [[[$load getInst] getMaster] findMTerm GCLK] ne "NULL"} {
-        incr gates
-      }
+# With many clock gates, the nearest leaf fixes no arrival: a leaf of gates comes early by a
+# gate's delay (an sram on one was 0.14 ns ahead of every register), and the nearest leaf of
+# flip-flops can lie 600 um away (0.3 ns late). Each sram pin tries the twelve nearest leaves
+# with room and keeps the one whose arrival lies nearest the registers' median.
+proc leaf_distance {net x y} {
+  set distance 1e18
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      set box [[$load getInst] getBBox]
+      set distance [expr {min($distance, abs([$box xMin] - $x) + abs([$box yMin] - $y))}]
     }
-    expr {$gates == 0 ? $net : [continue]}
-  }]
+  }
+  return $distance
 }
 
-foreach {name pin} $::sram_clock_pins {
-  set iterm [[$block findInst $name] findITerm $pin]
-  set x [[$iterm getBBox] xMin]
-  set y [[$iterm getBBox] yMin]
-  set best ""
-  set best_distance 1e18
-  foreach net $leaves {
-    set loads [expr {[llength [$net getITerms]] - 1}]
-    if {$loads >= 8} {
+if {[info exists ::env(LAYOUT_GATE_GROUPS)]} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] getType] eq "BLOCK"
+        || ![[$inst getMaster] isSequential] || [$clock_pin getNet] eq "NULL"} {
       continue
     }
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
-        set box [[$load getInst] getBBox]
-        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-        if {$distance < $best_distance} {
-          set best $net
-          set best_distance $distance
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival < 1e6} {
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  puts [format "post_cts: registers' median clk arrival %.3f ns over %d pins" $target [llength $arrivals]]
+
+  foreach {name pin} $::sram_clock_pins {
+    set iterm [[$block findInst $name] findITerm $pin]
+    set x [[$iterm getBBox] xMin]
+    set y [[$iterm getBBox] yMin]
+    set candidates {}
+    foreach net $leaves {
+      if {[llength [$net getITerms]] - 1 < 8} {
+        lappend candidates [list [leaf_distance $net $x $y] $net]
+      }
+    }
+    set best ""
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 11] {
+      lassign $candidate distance net
+      $iterm connect $net
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins $name/$pin] arrival_max_rise]
+      $iterm disconnect
+      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 2] - $target)} {
+        set best [list $net $distance $arrival]
+      }
+    }
+    if {$best eq ""} {
+      error "post_cts.tcl: no leaf of the clk tree has room for $name/$pin"
+    }
+    lassign $best net distance arrival
+    $iterm connect $net
+    puts [format "post_cts: %s/%s on %s, %.0f um away, clk at %.3f ns" $name $pin [$net getName] \
+      [ord::dbu_to_microns $distance] $arrival]
+  }
+  estimate_parasitics -placement
+} else {
+  foreach {name pin} $::sram_clock_pins {
+    set iterm [[$block findInst $name] findITerm $pin]
+    set x [[$iterm getBBox] xMin]
+    set y [[$iterm getBBox] yMin]
+    set best ""
+    set best_distance 1e18
+    foreach net $leaves {
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      if {$loads >= 8} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          set box [[$load getInst] getBBox]
+          set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+          if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+          }
         }
       }
     }
+    if {$best eq ""} {
+      error "post_cts.tcl: no leaf of the clk tree has room for $name/$pin"
+    }
+    $iterm connect $best
+    puts [format "post_cts: %s/%s on %s, %.0f um away" $name $pin [$best getName] [ord::dbu_to_microns $best_distance]]
   }
-  if {$best eq ""} {
-    error "post_cts.tcl: no leaf of the clk tree has room for $name/$pin"
-  }
-  $iterm connect $best
-  puts [format "post_cts: %s/%s on %s, %.0f um away" $name $pin [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
 # the port budgets follow the built tree: read the constraints again, then repair

@@ -122,7 +122,17 @@ foreach chain $chain_order {
   set order [concat [snake [lrange $stripe 0 [expr {$half - 1}]] $units_per_band 1] \
     [snake [lrange $stripe $half end] $units_per_band 0]]
   if {$chain == $hclk_chain} {
-    set order [concat [snake $hclk_flops $units_per_band 1] $order]
+    # the hclk part ends at the lockup latch, which no synchronizer may feed
+    set hclk_order [snake $hclk_flops $units_per_band 1]
+    set last [expr {[llength $hclk_order] - 1}]
+    while {$last > 0 && [regexp $sync_first_stage [[lindex $hclk_order $last] getName]]} {
+      incr last -1
+    }
+    if {$last < [llength $hclk_order] - 1} {
+      set hclk_order [concat [lrange $hclk_order 0 [expr {$last - 1}]] [lrange $hclk_order [expr {$last + 1}] end] \
+        [list [lindex $hclk_order $last]]]
+    }
+    set order [concat $hclk_order $order]
   }
 
   # never end on the first stage of a synchronizer

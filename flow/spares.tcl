@@ -301,9 +301,12 @@ foreach site $sites {
   # clock, reset and scan enable from anchors nearby
   set near [nearest_anchors [expr {$x + $offset / 2}] $y 40]
   set flop_count [llength $flops]
-  set clock_net [clock_net_for $near $flop_count "${name_prefix}_clock"]
-  # Behind clock gates few flip-flops stay on the free tree, and their reset and scan enable
-  # nets can all be full. Those of gated flip-flops of the clk domain serve as well.
+  # Behind clock gates few flip-flops stay on the free tree, and the leaves, resets and scan
+  # enables of the 40 nearest can all be full. The clock then comes from a leaf among the 200
+  # nearest, and reset and scan enable from gated flip-flops of the clk domain nearby.
+  if {[catch {clock_net_for $near $flop_count "${name_prefix}_clock"} clock_net]} {
+    set clock_net [clock_net_for [nearest_anchors [expr {$x + $offset / 2}] $y 200] $flop_count "${name_prefix}_clock"]
+  }
   if {[catch {net_with_room $near RESET_B $flop_count} reset_net]} {
     set reset_net [net_with_room [nearest_anchors [expr {$x + $offset / 2}] $y 40 domain_anchors] RESET_B $flop_count]
   }

@@ -8,7 +8,7 @@ VIEWS_NAME = humpback_tr$(if $(filter-out base,$(VIEWS_REVISION)),_$(VIEWS_REVIS
 VIEWS_SIGNOFF = build/signoff/$(VIEWS_NAME)
 VIEWS_CONFIG = signoff/$(VIEWS_NAME).toml
 VIEWS_SIGNOFF_SDC = constraints/humpback_tr.func.sdc
-VIEWS_REVISIONS = base final final_spares final_eco1
+VIEWS_REVISIONS = base final final_spares final_eco1 final_lp
 VIEWS_BUILT = $(foreach revision,$(VIEWS_REVISIONS),$(if $(wildcard $(LAYOUT_HOME)/results/ihp-sg13g2/humpback_tr/$(revision)/6_final.odb),$(revision)))
 
 # corners by the names of sign-off's parasitics, in the order slow, typical, fast
@@ -110,10 +110,11 @@ views-compare-macros:
 	python3 scripts/compare_macros.py $(VIEWS_BASE_DEF) $(LAYOUT_HOME)/results/ihp-sg13g2/humpback_tr/$(VIEWS_COMPARED)/6_final.def \
 	  --lef $(LAYOUT_SRAMS)
 
-# the final revision's abstract equals the base's, and those of its spare-cell and ECO databases its own
+# the final revision's abstract equals the base's, and those of its spare-cell, ECO and low-power
+# databases its own
 views-compare-abstracts:
 	python3 scripts/compare_abstracts.py build/views/base/humpback_tr.lef build/views/final/humpback_tr.lef
-	@for revision in $(filter final_spares final_eco1,$(VIEWS_BUILT)); do \
+	@for revision in $(filter final_spares final_eco1 final_lp,$(VIEWS_BUILT)); do \
 	  echo "python3 scripts/compare_abstracts.py build/views/final/humpback_tr.lef build/views/$$revision/humpback_tr.lef"; \
 	  python3 scripts/compare_abstracts.py build/views/final/humpback_tr.lef build/views/$$revision/humpback_tr.lef || exit 1; \
 	done
