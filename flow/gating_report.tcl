@@ -57,7 +57,7 @@ foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"]
     set kind free
   }
   dict lappend arrivals $kind $early $late
-  dict lappend names $kind [list $early $cell]
+  dict lappend names $kind [list $early $cell] [list $late $cell]
 }
 set low Inf
 set high -Inf
@@ -65,8 +65,9 @@ foreach kind [lsort [dict keys $arrivals]] {
   set values [lsort -real [dict get $arrivals $kind]]
   set low [expr {min($low, [lindex $values 0])}]
   set high [expr {max($high, [lindex $values end])}]
-  puts [format "gating: %-6s %5d pins, clk arrives %.3f to %.3f ns, earliest at %s" $kind [expr {[llength $values] / 2}] \
-    [lindex $values 0] [lindex $values end] [lindex [lsort -real -index 0 [dict get $names $kind]] 0 1]]
+  set named [lsort -real -index 0 [dict get $names $kind]]
+  puts [format "gating: %-6s %5d pins, clk arrives %.3f to %.3f ns, earliest at %s, latest at %s" $kind \
+    [expr {[llength $values] / 2}] [lindex $values 0] [lindex $values end] [lindex $named 0 1] [lindex $named end 1]]
 }
 puts [format "gating: clk over every sink %.3f to %.3f ns, spread %.3f ns" $low $high [expr {$high - $low}]]
 

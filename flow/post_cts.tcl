@@ -34,7 +34,9 @@ foreach inst [$block getInsts] {
 # With many clock gates, the nearest leaf fixes no arrival: a leaf of gates comes early by a
 # gate's delay (an sram on one was 0.14 ns ahead of every register), and the nearest leaf of
 # flip-flops can lie 600 um away (0.3 ns late). Each sram pin tries the twelve nearest leaves
-# with room and keeps the one whose arrival lies nearest the registers' median.
+# with room and keeps the one whose arrival lies nearest the registers' median, counting also
+# what its load adds to the leaf's own flip-flops (an sram pin on a leaf of six gates made their
+# flip-flops 0.2 ns late).
 proc leaf_distance {net x y} {
   set distance 1e18
   foreach load [$net getITerms] {
@@ -44,6 +46,39 @@ proc leaf_distance {net x y} {
     }
   }
   return $distance
+}
+
+# the flip-flops that a leaf clocks, behind its gates too, and the latest clk arrival among them;
+# an sram pin that slows the leaf makes them late
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$gated isInputSignal]} {
+          lappend sinks [get_pins [[$gated getInst] getName]/[[$gated getMTerm] getName]]
+        }
+      }
+    } elseif {[[$inst getMaster] getType] ne "BLOCK"} {
+      lappend sinks [get_pins [$inst getName]/[[$load getMTerm] getName]]
+    }
+  }
+  return $sinks
+}
+
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival < 1e6} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
 }
 
 if {[info exists ::env(LAYOUT_GATE_GROUPS)]} {
@@ -77,12 +112,16 @@ if {[info exists ::env(LAYOUT_GATE_GROUPS)]} {
     set best ""
     foreach candidate [lrange [lsort -real -index 0 $candidates] 0 11] {
       lassign $candidate distance net
+      set sinks [leaf_sinks $net]
+      set before [latest_arrival $sinks]
       $iterm connect $net
       estimate_parasitics -placement
       set arrival [get_property [get_pins $name/$pin] arrival_max_rise]
+      set delay [expr {[latest_arrival $sinks] - $before}]
       $iterm disconnect
-      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 2] - $target)} {
-        set best [list $net $distance $arrival]
+      set cost [expr {abs($arrival - $target) + $delay}]
+      if {$best eq "" || $cost < [lindex $best 3]} {
+        set best [list $net $distance $arrival $cost]
       }
     }
     if {$best eq ""} {
