@@ -9,7 +9,8 @@ comma := ,
 # revision: base; final (the base with eco/final.patch, laid out in the base's floorplan); final_spares
 # (the final layout with spare cells); final_eco1 (the final with eco/final_eco1.patch, made in metal on
 # the spare cells); final_lp (ECO 1 with eco/final_lp.patch, clock gated, in a new layout of the base's
-# floorplan, final_lp_full, with spare cells added)
+# floorplan, final_lp_full, with spare cells added, final_lp_spares, and hold repaired on sign-off's
+# parasitics of that database)
 REVISION ?= base
 ifeq ($(REVISION),base)
   DESIGN_JSON := design.json
@@ -55,18 +56,31 @@ else ifeq ($(REVISION),final_lp_full)
   LAYOUT_START := base
   LAYOUT_REGION_ARGS := --region-density 0.60 --region-blockage 0
   LAYOUT_VARIANT_ARGS := LAYOUT_GATE_GROUPS=1 LAYOUT_DRAM_CAPTURE=1
+else ifeq ($(REVISION),final_lp_spares)
+  DESIGN_JSON := design_final_lp.json
+  REVISION_BUILD := build/final_lp_spares
+  SYNTH_BUILD := build/final_lp
+  SIGNOFF_CONFIG := signoff/humpback_tr_final_lp.toml
+  LAYOUT_VARIANT := final_lp_spares
+  LAYOUT_OUTLINE_VARIANT := final_lp_full
+  LAYOUT_SCRIPTED := spares.tcl
+  LAYOUT_SCRIPTED_START := final_lp_full
+  LAYOUT_SCRIPTED_INPUTS := flow/global_route.tcl flow/decaps.tcl
+  LAYOUT_SCRIPTED_ARGS = SPARES_HOLD_REPAIR=1 SCRIPTED_START_SDC=$(LAYOUT_SCRIPTED_FROM)/6_final.sdc
 else ifeq ($(REVISION),final_lp)
   DESIGN_JSON := design_final_lp.json
   REVISION_BUILD := build/final_lp
   SIGNOFF_CONFIG := signoff/humpback_tr_final_lp.toml
   LAYOUT_VARIANT := final_lp
   LAYOUT_OUTLINE_VARIANT := final_lp_full
-  LAYOUT_SCRIPTED := spares.tcl
-  LAYOUT_SCRIPTED_START := final_lp_full
-  LAYOUT_SCRIPTED_INPUTS := flow/global_route.tcl
-  LAYOUT_SCRIPTED_ARGS = SPARES_HOLD_REPAIR=1 SCRIPTED_START_SDC=$(LAYOUT_SCRIPTED_FROM)/6_final.sdc
+  LAYOUT_SCRIPTED := hold_eco.tcl
+  LAYOUT_SCRIPTED_START := final_lp_spares
+  LAYOUT_SCRIPTED_INPUTS := flow/global_route.tcl flow/decaps.tcl
+  LAYOUT_SCRIPTED_PREPARE = $(HOLD_ECO_EXTRACT)
+  LAYOUT_SCRIPTED_ARGS = SCRIPTED_START_SDC=$(LAYOUT_SCRIPTED_FROM)/6_final.sdc \
+    HOLD_ECO_PARASITICS=$(abspath build/signoff/final_lp_spares_parasitics/parasitics) HOLD_ECO_MARGIN=0.05
 else
-  $(error REVISION must be base, final, final_spares, final_eco1, final_lp_full or final_lp)
+  $(error REVISION must be base, final, final_spares, final_eco1, final_lp_full, final_lp_spares or final_lp)
 endif
 SYNTH_BUILD ?= $(REVISION_BUILD)
 
@@ -173,6 +187,7 @@ signoff:
 	$(MAKE) --no-print-directory REVISION=final_eco1 synth layout
 	$(MAKE) --no-print-directory REVISION=final_lp synth
 	$(MAKE) --no-print-directory REVISION=final_lp_full layout
+	$(MAKE) --no-print-directory REVISION=final_lp_spares layout
 	$(MAKE) --no-print-directory REVISION=final_lp layout
 	@mkdir -p build/checks
 	@pids=""; for revision in $(SIGNOFF_REVISIONS); do \
@@ -183,6 +198,10 @@ signoff:
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  echo "== $$revision"; grep -E '^(FAIL|ERROR|SIGNOFF|own checks|== )' build/checks/signoff_$$revision.log; \
 	done; exit $$status
+
+# sign-off's parasitics of the low-power spare-cell database, which its hold repair reads
+HOLD_ECO_EXTRACT = signoff run signoff/humpback_tr_final_lp.toml -D layout=final_lp_spares --only parasitics \
+  --out build/signoff/final_lp_spares_parasitics
 
 # the sign-off line stays apart from the one that calls make, or 'make -n' would start a run
 signoff-revision:

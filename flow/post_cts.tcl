@@ -34,9 +34,10 @@ foreach inst [$block getInsts] {
 # With many clock gates, the nearest leaf fixes no arrival: a leaf of gates comes early by a
 # gate's delay (an sram on one was 0.14 ns ahead of every register), and the nearest leaf of
 # flip-flops can lie 600 um away (0.3 ns late). Each sram pin tries the twelve nearest leaves
-# with room and keeps the one whose arrival lies nearest the registers' median, counting also
-# what its load adds to the leaf's own flip-flops (an sram pin on a leaf of six gates made their
-# flip-flops 0.2 ns late).
+# with room and keeps the one whose arrivals lie nearest the registers' medians at both the slow
+# and the fast corner, counting also what its load adds to the leaf's own flip-flops. An sram pin
+# on a leaf of six gates made their flip-flops 0.2 ns late, and one chosen by its slow arrival
+# alone came 0.25 ns late at the fast corner and missed hold at its inputs.
 proc leaf_distance {net x y} {
   set distance 1e18
   foreach load [$net getITerms] {
@@ -83,21 +84,28 @@ proc latest_arrival {pins} {
 
 if {[info exists ::env(LAYOUT_GATE_GROUPS)]} {
   estimate_parasitics -placement
-  set arrivals {}
+  # latest arrivals come from the slow corner and earliest from the fast one
+  set late {}
+  set early {}
   foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] getType] eq "BLOCK"
         || ![[$inst getMaster] isSequential] || [$clock_pin getNet] eq "NULL"} {
       continue
     }
-    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    set pin [get_pins [$inst getName]/CLK]
+    set arrival [get_property $pin arrival_max_rise]
     if {[string is double -strict $arrival] && $arrival < 1e6} {
-      lappend arrivals $arrival
+      lappend late $arrival
+      lappend early [get_property $pin arrival_min_rise]
     }
   }
-  set arrivals [lsort -real $arrivals]
-  set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-  puts [format "post_cts: registers' median clk arrival %.3f ns over %d pins" $target [llength $arrivals]]
+  set late [lsort -real $late]
+  set early [lsort -real $early]
+  set target [lindex $late [expr {[llength $late] / 2}]]
+  set target_early [lindex $early [expr {[llength $early] / 2}]]
+  puts [format "post_cts: registers' median clk arrival %.3f ns late, %.3f ns early, over %d pins" \
+    $target $target_early [llength $late]]
 
   foreach {name pin} $::sram_clock_pins {
     set iterm [[$block findInst $name] findITerm $pin]
@@ -117,9 +125,10 @@ if {[info exists ::env(LAYOUT_GATE_GROUPS)]} {
       $iterm connect $net
       estimate_parasitics -placement
       set arrival [get_property [get_pins $name/$pin] arrival_max_rise]
+      set arrival_early [get_property [get_pins $name/$pin] arrival_min_rise]
       set delay [expr {[latest_arrival $sinks] - $before}]
       $iterm disconnect
-      set cost [expr {abs($arrival - $target) + $delay}]
+      set cost [expr {abs($arrival - $target) + abs($arrival_early - $target_early) + $delay}]
       if {$best eq "" || $cost < [lindex $best 3]} {
         set best [list $net $distance $arrival $cost]
       }

@@ -252,6 +252,43 @@ proc clock_net_for {candidates extra name} {
   error "spares.tcl: no clock net with room near [[lindex $candidates 0] getName]"
 }
 
+# a copy of the buffer of the nearest free leaf whose parent net has room, placed at the island,
+# for when the leaves and parents of the nearest flip-flops are full
+proc clock_copy_near {x y count name} {
+  global added block touched spare_insts anchors
+  set drivers [dict create]
+  foreach anchor $anchors {
+    set leaf_driver [[net_driver [[[lindex $anchor 2] findITerm CLK] getNet]] getInst]
+    dict set drivers [$leaf_driver getName] $leaf_driver
+  }
+  set keyed [lmap leaf_driver [dict values $drivers] {
+    lassign [center $leaf_driver] dx dy
+    list [expr {abs($dx - $x) + abs($dy - $y)}] $leaf_driver
+  }]
+  foreach item [lsort -integer -index 0 $keyed] {
+    set leaf_driver [lindex $item 1]
+    set input [lindex [signal_iterms $leaf_driver INPUT] 0]
+    set parent [$input getNet]
+    set before [expr {[dict exists $added [$parent getName]] ? [dict get $added [$parent getName]] : 0}]
+    if {[load_count $parent] + $before + 1 > 8} {
+      continue
+    }
+    dict set added [$parent getName] [expr {$before + 1}]
+    dict set touched [$parent getName] $parent
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend spare_insts $buffer
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm [[$input getMTerm] getName]] connect $parent
+    [lindex [signal_iterms $buffer OUTPUT] 0] connect $net
+    dict set added [$net getName] $count
+    return $net
+  }
+  error "spares.tcl: no parent net of the clk tree has room for $name"
+}
+
 # islands: cells placed in a row from the site, then legalized
 set touched [dict create]
 set inserted [dict create]
@@ -302,10 +339,10 @@ foreach site $sites {
   set near [nearest_anchors [expr {$x + $offset / 2}] $y 40]
   set flop_count [llength $flops]
   # Behind clock gates few flip-flops stay on the free tree, and the leaves, resets and scan
-  # enables of the 40 nearest can all be full. The clock then comes from a leaf among the 200
-  # nearest, and reset and scan enable from gated flip-flops of the clk domain nearby.
+  # enables of the 40 nearest can all be full. A copy of a leaf's buffer at the island then
+  # drives the spares, and reset and scan enable come from gated flip-flops of the domain.
   if {[catch {clock_net_for $near $flop_count "${name_prefix}_clock"} clock_net]} {
-    set clock_net [clock_net_for [nearest_anchors [expr {$x + $offset / 2}] $y 200] $flop_count "${name_prefix}_clock"]
+    set clock_net [clock_copy_near [expr {$x + $offset / 2}] $y $flop_count "${name_prefix}_clock"]
   }
   if {[catch {net_with_room $near RESET_B $flop_count} reset_net]} {
     set reset_net [net_with_room [nearest_anchors [expr {$x + $offset / 2}] $y 40 domain_anchors] RESET_B $flop_count]
@@ -445,41 +482,7 @@ foreach inst $spare_insts {
 }
 check_placement
 
-# Decoupling cells first, widest first, in every gap of every row; the fill cells take what is
-# left, which the decoupling cells' widths cannot fill alone.
-set decap_masters [lmap name $decap_cells {$db findMaster $name}]
-set occupied [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set decaps 0
-foreach row [$block getRows] {
-  set row_box [$row getBBox]
-  set y [$row_box yMin]
-  set spans [expr {[dict exists $occupied $y] ? [lsort -integer -index 0 [dict get $occupied $y]] : {}}]
-  lappend spans [list [$row_box xMax] [$row_box xMax]]
-  set x [$row_box xMin]
-  foreach span $spans {
-    lassign $span start end
-    foreach master $decap_masters {
-      while {$x + [$master getWidth] <= $start} {
-        set inst [odb::dbInst_create $block $master "DECAP_${decaps}"]
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        incr x [$master getWidth]
-        incr decaps
-      }
-    }
-    set x [expr {max($x, $end)}]
-  }
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
+source [file dirname [info script]]/decaps.tcl
 
 # the changed nets and the new ones are routed; other wires stay
 foreach net [dict values $touched] {

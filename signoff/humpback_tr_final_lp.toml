@@ -9,10 +9,15 @@ design = "design_final_lp.json"
 # paths between them and leaves them unrelated
 related_clocks = [["clk", "hclk"]]
 
+# the signed-off database is final_lp, and the spare-cell database before its hold repair is
+# read with -D layout=final_lp_spares
+[vars]
+layout = "final_lp"
+
 [files]
 synth = "build/final_lp/synth/humpback_tr.v"
-def = "build/layout/final_lp/humpback_tr.def"
-gds = "build/layout/final_lp/humpback_tr.gds"
+def = "build/layout/$layout/humpback_tr.def"
+gds = "build/layout/$layout/humpback_tr.gds"
 
 # a new layout in the base revision's routed database, stripped of its cells, as the final revision's
 [frozen]

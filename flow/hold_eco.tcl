@@ -1,0 +1,80 @@
+# Hold repair on a routed database, timed with sign-off's extracted parasitics of that database.
+# The flow repairs hold on global routes, and after detailed routing a few paths into the
+# intermediate store missed by up to 0.11 ns at the fast corner. Decoupling cells and fill
+# make room and come back afterwards; only the nets whose pins change are routed again.
+read_db $::env(SCRIPTED_START_ODB)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_sdc $::env(SCRIPTED_START_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner {slow fast} spef {slow_1p08V_125C fast_1p32V_m40C} {
+  read_spef -corner $corner $::env(HOLD_ECO_PARASITICS)/$spef.spef
+}
+set_propagated_clock [all_clocks]
+puts [format "hold_eco: worst hold %.3f ns, worst setup %.3f ns before" [worst_slack -min] [worst_slack -max]]
+
+# room for the delay cells
+set removed 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match DECAP_* [$inst getName]] || $master in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "hold_eco: $removed decoupling and fill cells removed"
+
+# every other cell keeps its place
+source [file dirname [info script]]/global_route.tcl
+global_route -start_incremental
+set held {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    lappend held [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+proc pins_of {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [pins_of $net]
+}
+
+repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -skip_cell_moves
+puts [format "hold_eco: worst hold %.3f ns, worst setup %.3f ns after, on the parasitics read" [worst_slack -min] [worst_slack -max]]
+detailed_placement -max_displacement {60 20}
+foreach item $held {
+  lassign $item inst status
+  if {[$inst isValid]} {
+    $inst setPlacementStatus $status
+  }
+}
+check_placement
+
+# nets that are new or whose pins changed
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [pins_of $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+puts "hold_eco: $touched nets rerouted"
+
+source [file dirname [info script]]/decaps.tcl
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/hold_eco_route_drc.rpt
+check_antennas -report_file $::env(REPORTS_DIR)/hold_eco_antennas.log
+
+file copy -force $::env(SCRIPTED_START_CHAINS) $::env(RESULTS_DIR)/scan_chains.tsv
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
