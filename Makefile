@@ -66,7 +66,7 @@ else ifeq ($(REVISION),final_lp_spares)
   LAYOUT_SCRIPTED := spares.tcl
   LAYOUT_SCRIPTED_START := final_lp_full
   LAYOUT_SCRIPTED_INPUTS := flow/global_route.tcl flow/decaps.tcl
-  LAYOUT_SCRIPTED_ARGS = SPARES_HOLD_REPAIR=1 SCRIPTED_START_SDC=$(LAYOUT_SCRIPTED_FROM)/6_final.sdc
+  LAYOUT_SCRIPTED_ARGS = SPARES_HOLD_REPAIR=1 SPARES_CLOCK_REACH=60 SCRIPTED_START_SDC=$(LAYOUT_SCRIPTED_FROM)/6_final.sdc
 else ifeq ($(REVISION),final_lp)
   DESIGN_JSON := design_final_lp.json
   REVISION_BUILD := build/final_lp
@@ -203,6 +203,9 @@ signoff:
 HOLD_ECO_EXTRACT = signoff run signoff/humpback_tr_final_lp.toml -D layout=final_lp_spares --only parasitics \
   --out build/signoff/final_lp_spares_parasitics
 
+hold-eco-extract:
+	$(HOLD_ECO_EXTRACT)
+
 # the sign-off line stays apart from the one that calls make, or 'make -n' would start a run
 signoff-revision:
 	@mkdir -p $(CHECKS_DIR)
@@ -292,4 +295,4 @@ clean:
 FORCE:
 
 .PHONY: all model synth sim sim-runs equiv check-function check-final check-final-eco1 check-final-lp early signoff signoff-revision ci clean power-sources power-sources-check FORCE
-.PHONY: own-checks own-checks-selftest floorplan-final clock-tree clock-tree-selftest
+.PHONY: own-checks own-checks-selftest floorplan-final clock-tree clock-tree-selftest hold-eco-extract

@@ -33,11 +33,11 @@ foreach inst [$block getInsts] {
 
 # With many clock gates, the nearest leaf fixes no arrival: a leaf of gates comes early by a
 # gate's delay (an sram on one was 0.14 ns ahead of every register), and the nearest leaf of
-# flip-flops can lie 600 um away (0.3 ns late). Each sram pin tries the twelve nearest leaves
-# with room and keeps the one whose arrivals lie nearest the registers' medians at both the slow
-# and the fast corner, counting also what its load adds to the leaf's own flip-flops. An sram pin
-# on a leaf of six gates made their flip-flops 0.2 ns late, and one chosen by its slow arrival
-# alone came 0.25 ns late at the fast corner and missed hold at its inputs.
+# flip-flops can lie 600 um away (0.3 ns late), and an sram pin on a leaf slowed its flip-flops'
+# clock edges past the limit. Each sram pin gets a copy of a leaf buffer of its own, placed at
+# the pin and fed from the leaf's parent net: of the twelve nearest leaves whose parent has room,
+# the one whose arrivals lie nearest the registers' medians at both the slow and the fast corner,
+# counting also what the copy adds to the parent's other flip-flops.
 proc leaf_distance {net x y} {
   set distance 1e18
   foreach load [$net getITerms] {
@@ -58,7 +58,13 @@ proc leaf_sinks {net} {
       continue
     }
     set inst [$load getInst]
-    if {[$inst findITerm GCLK] ne "NULL"} {
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[leaf_sinks [$output getNet]]
+        }
+      }
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
       foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
         if {[$gated isInputSignal]} {
           lappend sinks [get_pins [[$gated getInst] getName]/[[$gated getMTerm] getName]]
@@ -107,40 +113,67 @@ if {[info exists ::env(LAYOUT_GATE_GROUPS)]} {
   puts [format "post_cts: registers' median clk arrival %.3f ns late, %.3f ns early, over %d pins" \
     $target $target_early [llength $late]]
 
+  # leaf buffers whose parent net has room, nearest first
+  set drivers [dict create]
+  foreach net $leaves {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  set copies 0
   foreach {name pin} $::sram_clock_pins {
     set iterm [[$block findInst $name] findITerm $pin]
     set x [[$iterm getBBox] xMin]
     set y [[$iterm getBBox] yMin]
     set candidates {}
-    foreach net $leaves {
-      if {[llength [$net getITerms]] - 1 < 8} {
-        lappend candidates [list [leaf_distance $net $x $y] $net]
+    foreach leaf_driver [dict values $drivers] {
+      set parent [[lindex [lmap term [$leaf_driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+      if {[llength [$parent getITerms]] - 1 < 8} {
+        set box [$leaf_driver getBBox]
+        lappend candidates [list [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}] $leaf_driver $parent]
       }
     }
+
+    # a copy of the leaf buffer at the sram pin drives it alone
+    set buffer [odb::dbInst_create $block [[lindex $candidates 0 1] getMaster] "sram_clock_buffer_$copies"]
+    set net [odb::dbNet_create $block "sram_clock_buffer_${copies}_net"]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input [lindex [lmap term [$buffer getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+    set output [lindex [lmap term [$buffer getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    $output connect $net
+    $iterm connect $net
     set best ""
     foreach candidate [lrange [lsort -real -index 0 $candidates] 0 11] {
-      lassign $candidate distance net
-      set sinks [leaf_sinks $net]
+      lassign $candidate distance leaf_driver parent
+      $buffer swapMaster [$leaf_driver getMaster]
+      set sinks [leaf_sinks $parent]
       set before [latest_arrival $sinks]
-      $iterm connect $net
+      $input connect $parent
       estimate_parasitics -placement
       set arrival [get_property [get_pins $name/$pin] arrival_max_rise]
       set arrival_early [get_property [get_pins $name/$pin] arrival_min_rise]
       set delay [expr {[latest_arrival $sinks] - $before}]
-      $iterm disconnect
+      $input disconnect
       set cost [expr {abs($arrival - $target) + abs($arrival_early - $target_early) + $delay}]
-      if {$best eq "" || $cost < [lindex $best 3]} {
-        set best [list $net $distance $arrival $cost]
+      if {$best eq "" || $cost < [lindex $best 4]} {
+        set best [list $parent $distance $arrival [$leaf_driver getMaster] $cost]
       }
     }
     if {$best eq ""} {
-      error "post_cts.tcl: no leaf of the clk tree has room for $name/$pin"
+      error "post_cts.tcl: no parent net of the clk tree has room for $name/$pin"
     }
-    lassign $best net distance arrival
-    $iterm connect $net
-    puts [format "post_cts: %s/%s on %s, %.0f um away, clk at %.3f ns" $name $pin [$net getName] \
-      [ord::dbu_to_microns $distance] $arrival]
+    lassign $best parent distance arrival master
+    $buffer swapMaster $master
+    $input connect $parent
+    incr copies
+    puts [format "post_cts: %s/%s on its own %s from %s, %.0f um away, clk at %.3f ns" $name $pin [$master getName] \
+      [$parent getName] [ord::dbu_to_microns $distance] $arrival]
   }
+  detailed_placement
   estimate_parasitics -placement
 } else {
   foreach {name pin} $::sram_clock_pins {

@@ -339,9 +339,19 @@ foreach site $sites {
   set near [nearest_anchors [expr {$x + $offset / 2}] $y 40]
   set flop_count [llength $flops]
   # Behind clock gates few flip-flops stay on the free tree, and the leaves, resets and scan
-  # enables of the 40 nearest can all be full. A copy of a leaf's buffer at the island then
-  # drives the spares, and reset and scan enable come from gated flip-flops of the domain.
-  if {[catch {clock_net_for $near $flop_count "${name_prefix}_clock"} clock_net]} {
+  # enables of the 40 nearest can all be full or far (SPARES_CLOCK_REACH bounds the leaf's
+  # distance). A copy of a leaf's buffer at the island then drives the spares, and reset and
+  # scan enable come from gated flip-flops of the domain.
+  set clock_candidates $near
+  if {[info exists ::env(SPARES_CLOCK_REACH)]} {
+    set reach [um $::env(SPARES_CLOCK_REACH)]
+    set clock_candidates [lmap inst $near {
+      lassign [center $inst] ax ay
+      expr {abs($ax - $x - $offset / 2) + abs($ay - $y) <= $reach ? $inst : [continue]}
+    }]
+  }
+  if {[llength $clock_candidates] == 0
+      || [catch {clock_net_for $clock_candidates $flop_count "${name_prefix}_clock"} clock_net]} {
     set clock_net [clock_copy_near [expr {$x + $offset / 2}] $y $flop_count "${name_prefix}_clock"]
   }
   if {[catch {net_with_room $near RESET_B $flop_count} reset_net]} {
