@@ -180,7 +180,7 @@ early: $(EARLY_INPUT)
 # are signed off side by side. The own checks run even when sign-off fails, so that one run shows both.
 SIGNOFF_REVISIONS = base final final_spares final_eco1 final_lp
 
-signoff:
+layouts:
 	$(MAKE) --no-print-directory REVISION=base synth layout
 	$(MAKE) --no-print-directory REVISION=final synth layout
 	$(MAKE) --no-print-directory REVISION=final_spares layout
@@ -189,6 +189,8 @@ signoff:
 	$(MAKE) --no-print-directory REVISION=final_lp_full layout
 	$(MAKE) --no-print-directory REVISION=final_lp_spares layout
 	$(MAKE) --no-print-directory REVISION=final_lp layout
+
+signoff: layouts
 	@mkdir -p build/checks
 	@pids=""; for revision in $(SIGNOFF_REVISIONS); do \
 	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision > build/checks/signoff_$$revision.log 2>&1 & \
@@ -294,5 +296,5 @@ clean:
 
 FORCE:
 
-.PHONY: all model synth sim sim-runs equiv check-function check-final check-final-eco1 check-final-lp early signoff signoff-revision ci clean power-sources power-sources-check FORCE
+.PHONY: all model synth sim sim-runs equiv check-function check-final check-final-eco1 check-final-lp early layouts signoff signoff-revision ci clean power-sources power-sources-check FORCE
 .PHONY: own-checks own-checks-selftest floorplan-final clock-tree clock-tree-selftest hold-eco-extract

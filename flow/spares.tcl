@@ -252,14 +252,25 @@ proc clock_net_for {candidates extra name} {
   error "spares.tcl: no clock net with room near [[lindex $candidates 0] getName]"
 }
 
-# a copy of the buffer of the nearest free leaf whose parent net has room, placed at the island,
-# for when the leaves and parents of the nearest flip-flops are full
+# A copy of the nearest leaf buffer whose parent net has room, placed at the island, for when
+# the leaves and parents of the nearest flip-flops are full. Leaves of clock gates count too, so
+# that the parent's wire grows little: a parent that fed three far islands made its own
+# flip-flops 0.77 ns late.
 proc clock_copy_near {x y count name} {
   global added block touched spare_insts anchors
   set drivers [dict create]
   foreach anchor $anchors {
     set leaf_driver [[net_driver [[[lindex $anchor 2] findITerm CLK] getNet]] getInst]
     dict set drivers [$leaf_driver getName] $leaf_driver
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] eq "NULL" || [string match u_tile_clock_gate* [$inst getName]]} {
+      continue
+    }
+    set driver [net_driver [[$inst findITerm CLK] getNet]]
+    if {$driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
   }
   set keyed [lmap leaf_driver [dict values $drivers] {
     lassign [center $leaf_driver] dx dy
