@@ -41,6 +41,20 @@ humpback_tr_final_eco1,setup_slack_ns,0.584312
 humpback_tr_final_eco1,synth_cells,57705
 humpback_tr_final_eco1,timed_endpoints,51271
 humpback_tr_final_eco1,wire_length_um,4.24632e+06
+humpback_tr_final_lp,bench_block_cycles,192.55
+humpback_tr_final_lp,cell_area_um2,1.01251e+06
+humpback_tr_final_lp,core_area_um2,2.79553e+06
+humpback_tr_final_lp,die_area_um2,2.8244e+06
+humpback_tr_final_lp,excepted_endpoints,21164
+humpback_tr_final_lp,exceptions,10
+humpback_tr_final_lp,hold_slack_ns,0.092649
+humpback_tr_final_lp,max_delays_ns,8
+humpback_tr_final_lp,period_ns,8.474
+humpback_tr_final_lp,power_mw,63.3254
+humpback_tr_final_lp,setup_slack_ns,0.728002
+humpback_tr_final_lp,synth_cells,45527
+humpback_tr_final_lp,timed_endpoints,54319
+humpback_tr_final_lp,wire_length_um,3.95324e+06
 humpback_tr_final_spares,bench_block_cycles,192.55
 humpback_tr_final_spares,cell_area_um2,1.07556e+06
 humpback_tr_final_spares,core_area_um2,2.79553e+06
