@@ -247,3 +247,58 @@ The plan for spare cells and ECO 1 was reviewed in the same way before its RTL a
      - moderate
      - The ECO stage leaves fill and placement untouched, routes anew only the nets that lost a pin, keeps the wire of nets that only gained one, and keeps the changed nets on Metal2 to Metal4. The masks that change are measured against the spare-cell DEF, and the frozen check holds the rest. Two ways of holding other wires as special wiring were tried and dropped: with every other net held, the router found no access to a spare's output under the held metal (DRT-0073), and with only the nets on Metal5 and above held, four nets touched others at extraction.
      - Frozen check on the ECO database: base layers, ports, pins, pin order, outline and the layers that ECO 1 does not change (run e03).
+
+Low-power revision
+------------------
+
+The plan for the low-power revision was reviewed before its work began (L1 to L4). The review of release 1.1 added four findings on the released databases, which the low-power revision acts on (L5 to L8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The power goal averaged the whole workload run, whose first 150 us or so are reset and the matrix store's load with the engine idle. Gating cuts that idle phase by two thirds, so a revision that saved only about 22% while streaming would have met a whole-run 25%.
+     - serious
+     - Power is counted from 200 us to 1,300 us of the workload run, where the engine streams, and bounded at 66.2 mW, 75% of ECO 1's 88.32 mW over the same window. Window and bound are the revision's limits.
+     - Sign-off's power check on the low-power revision with the window (run l02), and ECO 1's windowed figure from the same check (run l02's table).
+   * - L2
+     - A gate for a 32-bit table word or a 64-bit payload needs a buffer level under it at the fanout limit of 8, so its flip-flops sit deeper than those on free leaves, while ECO 1 used 0.39 ns of the 0.6 ns skew limit and the worst hold path launched from fetch's fill entries into a reference bank.
+     - serious
+     - ``gated_reg`` gives each gate at most four flip-flops, and the layout deals each register's flip-flops to its gates by place, copies a gate whose flip-flops still spread, and holds the gate nets from buffering, so no buffer sits under a gate. The tree builder balances the gates' delay against the free leaves, and SRAM clock pins take the leaf whose arrival lies nearest the registers'. The specification states it (Low-power revision, Clock gating and Gates in the layout).
+     - The first clock-tree runs judged on skew over all sinks, the hold of SRAM inputs from gated registers and the enables' setup (run l01); the own clock-tree check and sign-off's timing in both modes at every corner (run l02).
+   * - L3
+     - Power recovery by resizing would take slack from paths through the requantizer region and the register block, where 32 of ECO 1's 49 spare islands sit, and the next metal-only change would fail setup.
+     - serious
+     - No resizing for power is done: the flow repairs timing as for the other revisions, and gating is the only lever. Every path from or to a register of ``requant`` or ``regs`` must keep 0.6 ns of setup slack, an own check of the revision.
+     - ``make REVISION=final_lp region-slack`` on the signed-off database (run l02), with its self-test.
+   * - L4
+     - The include list planned for the new configuration left out the supply feed points, so the static IR drop would be fed over the whole TopMetal1 pins and could not be compared with ECO 1's.
+     - moderate
+     - The configuration includes signoff/humpback_tr.power.toml, and the supply feed point check stays among its own checks.
+     - Sign-off's ir check and the own power-sources-check on the low-power database (run l02).
+   * - L5
+     - The static IR drop rose from 0.074% to 0.125% when the spare and decoupling cells came in, and no record said where or why.
+     - moderate
+     - Read from sign-off's voltage files: the worst VDD point moved to an ``hclk`` tree buffer at (815.3, 348.3) um, in a row stretch beside the matrix store's halo that is fed from one end and that the spare stage filled with decoupling cells in place of fill. The currents did not rise there (the buffer draws 28 uW in both databases, and the decoupling cells leak 0.04 mW in all), and sign-off's drop on ECO 1's DEF with the 56,126 decoupling cells left out is 0.074%, the final revision's figure. The rise comes from the decoupling cells' supply pin shapes in the drop analysis's grid, not from more current or a weaker grid. Both figures stay far inside the 2% limit, and the decoupling cells stay.
+     - Runs ``final_drop`` (final revision, 0.0737%), ECO 1 over the power window (0.1252%) and ECO 1 without decoupling cells (0.0742%), recorded in run l02.
+   * - L6
+     - The spare stage's chain links get no hold repair: the worst hold in any mode on the spare-cell database is the link from spare_30_1 into ``u_requant.s11_scaled[5]``, +0.019 ns at fast.
+     - moderate
+     - In the low-power revision the spare stage times each link at both corners and puts delay cells in front of a link's scan input where hold is under the flow's margin of 0.1 ns. The released spare-cell database is built as before.
+     - Spare stage of run l02 (13 of 138 links repaired with 17 delay cells), and sign-off's hold in both modes at every corner on the low-power database.
+   * - L7
+     - The final revision's worst setup path enters at ``dram_rd_rsp_data[44]`` and reaches ``u_fetch.fill_entries`` through an ``a21oi_1`` that drives about 117 fF at 1.5 ns of slew: repair left a weak gate on a long net, because the fill entries sit by the reference banks, 500 um from the pins.
+     - moderate
+     - The fill entries are placed at the gates that drive their data, under the DRAM pins, so the long wire runs from their outputs with a whole cycle. The gating also drops their hold multiplexer from the input path.
+     - ``make REVISION=final_lp path-report`` on the signed-off database (run l02).
+   * - L8
+     - The views of the spare-cell and ECO 1 databases were built and checked in the work checkout, not in the release clone.
+     - minor
+     - The release run builds and checks the views of every database in its own clone.
+     - Release run release-3.

@@ -463,3 +463,97 @@ A scripted stage on the spare-cell database (flow/eco1.tcl) maps ECO 1 onto 25 s
 Where an island's ``and2`` is taken, a ``mux2`` serves as one, with its tied A0 left in place.
 
 A net that loses a pin loses its wires and is routed anew. A net that only gains a pin keeps its wire, and the router adds the branch. The changed nets are asked to stay on Metal2 to Metal4. The router may move neighbouring wires aside on the lower layers, so the masks that ECO 1 changes are found by comparing the two DEFs (scripts/layer_changes.py), and sign-off's frozen check holds the layers that it does not change. In run e03 nine masks changed, Metal1 to Metal5 and Via1 to Via4, and TopVia1, TopMetal1, TopVia2 and TopMetal2 are held with the base layers.
+
+
+Low-power revision
+------------------
+
+The low-power revision (final_lp) is ECO 1 with register clock gating, for the rate-shaper ASIC's next version. It is laid out anew in the base revision's floorplan as a drop-in for ECO 1's slot, with spare islands, and must draw at most 66.2 mW while the engine streams, 75% of ECO 1's 88.32 mW over the same window. Its function, registers and ports are ECO 1's, cycle for cycle, and ECO 1's bench runs on it unchanged. The RTL change is eco/final_lp.patch, applied after eco/final.patch and eco/final_eco1.patch, and it touches rtl/ only.
+
+Power window
+~~~~~~~~~~~~
+
+Power is counted over the bench's workload run from 200 us to 1,300 us, in which the engine streams. The run spends its first 150 us or so in reset and in loading the matrix store over AHB-Lite with the engine idle, and the stream ends after 1,320 us, so a whole-run figure is not the streaming power. The window is sign-off's, set in the revision's limits. Activity comes from the workload on the final netlist.
+
+Clock gating
+~~~~~~~~~~~~
+
+In ECO 1 only the tile is gated. About 2,900 flip-flops hold configuration for whole pictures, and the pipeline payloads and queue entries load in a third of the cycles or fewer, yet every flip-flop takes a clock edge every cycle at about 5 uW. The low-power revision gates the registers of eight bits or more that load together on one enable: a table word written by one transfer, a pipeline stage's payload, a queue entry. Valid flags, pointers, counters, state, synchronizers, the ``hclk`` half and the held read data of the register crossing stay ungated, as do registers that load every cycle.
+
+The gates are written in RTL, in the module ``gated_reg``, behind the ``clock_gate`` wrapper as the tile's gate is. Synthesis's own gate inference, tried on ECO 1's RTL, put gates on 201 of the 8,214 register bits, so the groups and their enables are written out where they can be read and tested. ``gated_reg`` splits a register into groups of at most four flip-flops, each behind its own ``sg13g2_slgcp_1``, and drops the hold multiplexer: a gated flip-flop loads on every edge that its gate passes. The gate's test enable is ``scan_en``, so that scan shift clocks every flip-flop. The gates are also open while ``rst_n`` is low, so that the flip-flops see clock edges in reset as the others do. The reset is asynchronous and holds them in any case, but a simulation that starts with ``rst_n`` already low sees no falling edge of it and would leave them unset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flip-flops
+     - gates
+     - enable
+     - open in the window
+   * - weighting matrices, a word of 4 weights for each transfer
+     - 2,048
+     - 512
+     - the matrix store writes that word of that table
+     - 0%
+   * - offset tables, a row of 8 offsets
+     - 512
+     - 128
+     - the row's table strobe
+     - 0%
+   * - error bases
+     - 200
+     - 56
+     - the entry's write strobe
+     - 0%
+   * - requantizer stages 1 to 12, its error write and look-ahead
+     - 1,072
+     - 274
+     - the previous stage's valid flag, or the look-ahead's move
+     - 33.3%
+   * - dequantizer stages 1 to 5 and its word store
+     - 340
+     - 87
+     - the previous stage's valid flag
+     - 33.3% (word store 8.3%)
+   * - queue entries of ``fetch``, ``vld_in``, ``vlc_out``, ``dequant`` and ``requant``
+     - 1,600
+     - 414
+     - push while the write pointer holds the entry
+     - 0.02% to 16.7%
+   * - total
+     - 5,772 of 8,214 (70.3%)
+     - 1,471 (1,463 after synthesis)
+     - 
+     - 8.9%, weighted by flip-flops
+
+Open shares are the cycles in which a gate's enable is high between 200 us and 1,300 us of the workload run, from probes bound into every ``gated_reg`` (``make final_lp-activity``). Synthesis removes eight gates whose flip-flops are constant.
+
+The limit of four flip-flops a gate comes from the clock-pin slew limit of 150 ps at the typical corner, with no buffer under a gate. ``sg13g2_slgcp_1`` reaches 105 ps at 23 fF and 167 ps at 39 fF at the typical corner. Eight flip-flop clock pins are 23.5 fF before any wire, and placement spreads a gate's flip-flops along the data path, so in the first layout eight flip-flops a gate gave 0.15 ns to 0.2 ns at most gated pins in the placement estimate. Four give 11.8 fF of pins, and the layout keeps each gate's wire short (below).
+
+Gates in the layout
+~~~~~~~~~~~~~~~~~~~
+
+The gates of one ``gated_reg`` share their clock and enable, so any of them can clock any of its flip-flops. Before the clock tree is built (flow/cts_gates.tcl), each register's flip-flops are dealt out to its gates by place, halving the set along its wider spread, at most four to a gate, and each gate moves to the middle of its own. A gate whose flip-flops still span more than 80 um, as when a small register spans the data path, gets a copy on the same clock, enable and test enable that takes the far half. In the low-power layout that gave 72 copies, and the longest gate net fell from 750 um to 80 um (run l01). Sign-off's equivalence check proves the copies and the new grouping with each register's clock gate as its enable.
+
+The gate nets are held from buffering, so each gate drives its flip-flops directly, and the gates are the leaves of the gated branches. The tree builder treats each gate's clock pin as a sink and balances the gate's delay against the free leaves, so a gate's clock pin is reached earlier than a free flip-flop's by about the gate's delay. The SRAM clock pins are held out of the tree, as in the other revisions, and each then gets a copy of a leaf buffer of its own, placed at the pin and fed from that leaf's parent net. Of the twelve nearest leaves whose parent has room, the one is taken whose arrival at the pin lies nearest the registers' median at both the slow and the fast corner, counting what the copy adds to the parent's other flip-flops. The nearest leaf, as in the other revisions, no longer serves: a leaf of gates put an SRAM 0.14 ns ahead of every register, the nearest leaf of flip-flops lay up to 616 um away, and an SRAM pin on a leaf slowed that leaf's flip-flops to 0.24 ns of slew at the typical corner (run l01).
+
+Layout of the low-power revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision is laid out anew in the base revision's routed database, stripped of its cells and signal wires, as the final revision was (Final revision, Floorplan): outline, rows, pins, pin order, grid, SRAM places and clock root are the base's. Its requantizer region grows westward from the final revision's east edge until its cells fill 60% of its rows, which gives 852.00 x 424.30 um for the smaller netlist. The fill entries of ``fetch`` are placed at the gates that drive their data, under the DRAM pins, so that the read data cross no long wire on the input budget (about 3.3 ns at the slow corner after the 4.6 ns input delay), and the long wire runs from the entries' outputs to the reference banks instead, with a whole cycle.
+
+Spare islands are added by the spare-cell stage on the routed database (Spare cells), with decoupling cells ahead of fill. The narrower region holds 7 x 4 islands, and the rest of the core 18, 46 in all. With 1,323 flip-flops left on the free clock tree, a spare's clock leaf must lie within 60 um of its island, and where no leaf nearby has room, a copy of the nearest free leaf's buffer whose parent has room is placed at the island and drives the spares alone. Reset and scan enable come from a gated flip-flop of the ``clk`` domain nearby where the free ones' nets are full. The chain links of the spares get the flow's hold repair: each spare's scan input and its successor's is timed at both corners on global routes, and where hold is under the flow's margin of 0.1 ns, delay cells go in front of that scan input alone.
+
+Hold is repaired last by a scripted stage on the spare-cell database (flow/hold_eco.tcl), timed with sign-off's extracted parasitics of that database at the slow and fast corners. The flow repairs hold on global routes with a margin of 0.1 ns, and after detailed routing ten paths from the tile into the intermediate store still missed by up to 0.11 ns at the fast corner. The stage takes out decoupling and fill cells, adds delay cells to a hold margin of 0.05 ns with every other cell fixed, places the decoupling and fill cells again, and routes only the nets whose pins changed.
+
+Power recovery by resizing is not used: timing is repaired as in the other revisions, and gating is the only lever. Every path from or to a register of ``requant`` or ``regs``, where 28 of the islands sit and later changes are likeliest, must keep 0.6 ns of setup slack (``make REVISION=final_lp region-slack``), since ECO 1's worst changed path lost 0.61 ns.
+
+Verification
+~~~~~~~~~~~~
+
+The revision's bench and cases are ECO 1's, byte for byte, which ``make final_lp-bench-same`` checks on the built copies, and its twelve bench runs pass unchanged. Sign-off's equivalence check proves the routed netlist equal to the synthesized one, each clock gate taken as its registers' enable, so the dealt-out flip-flops and the copied gates are covered by proof. Its comparison with the RTL rests on proof for all but 459 of 27,048 points, which, as in the other revisions, rest on 20,000 random cycles; most of them lie in the dequantizer's step products. Scan shift is simulated through all eight chains on the routed netlist with every gate opened by ``scan_en``.
+
+Power
+~~~~~
+
+Sign-off's power check with the window gives 63.33 mW, against 88.32 mW for ECO 1 over the same window and a goal of 66.2 mW. The flip-flops fall from 43.88 to 19.53 mW, the clock tree with its gates from 15.66 to 15.22 mW, logic from 13.81 to 13.61 mW, and the SRAMs stay at 14.97 mW. Over the whole workload run the revision draws 56.90 mW. Run l02 gives the figures by unit and the clock tree's buffers and levels.
