@@ -301,4 +301,4 @@ The plan for the low-power revision was reviewed before its work began (L1 to L4
      - The views of the spare-cell and ECO 1 databases were built and checked in the work checkout, not in the release clone.
      - minor
      - The release run builds and checks the views of every database in its own clone.
-     - Release run release-3.
+     - Not yet done: the release run of 1.2 was started in a clone of the candidate and had not finished when this record was written.

@@ -14,7 +14,7 @@ The low-power revision (Humpback-tr specification, Low-power revision) was built
    SIGNOFF PASS humpback_tr_final_lp: 30 passed; not applicable: rebuilt, levels, faults, record
    own checks PASS
 
-The own checks passed: scan shift through all eight chains (1,032 to 1,041 flip-flops), the clock tree at three corners, the four-state reset check, the floorplan, the supply feed points, the SRAM comparison with the base, region slack and the bench comparison with ECO 1. The release clone of release-3 rebuilt every database of this run byte for byte.
+The own checks passed: scan shift through all eight chains (1,032 to 1,041 flip-flops), the clock tree at three corners, the four-state reset check, the floorplan, the supply feed points, the SRAM comparison with the base, region slack and the bench comparison with ECO 1. A fresh clone of 475edf1 with an empty build folder rebuilt every database of this run byte for byte with ``make layouts`` (30 minutes).
 
 Four sign-off runs of earlier layouts failed before this one, each on a point that the next layout fixed (commits 1d22697 to 475edf1): the ``hclk`` part of chain 7 ended on a synchronizer's first stage, which fed the lockup latch (crossings); ten paths from the tile into an intermediate-store SRAM missed hold by up to 0.11 ns at fast, which the hold repair on sign-off's parasitics now mends; SRAM clock pins hung on leaves slowed those leaves' flip-flops to 0.24 ns of slew at typical, and spare flip-flops on far leaves reached 0.37 to 0.45 ns (clocks); and a parent net that fed three far spare islands through copies of its leaf buffer made its own flip-flops 0.77 ns late at slow, past the port-register skew bound of 0.5 ns.
 
@@ -130,4 +130,4 @@ ECO 1's worst VDD point lies in a row stretch between the matrix store's halo an
 Not checked here
 ----------------
 
-The timing views of the low-power database and their checks were built in the release clone (release-3), not in this run. The effect of four flip-flops a gate against eight on power was not measured on a routed layout of eight, since eight broke the slew limit; layout 1 of run l01 (eight a gate with a buffer under each gate) drew 58.29 mW over the window.
+The views of the low-power database (``make views``, ``make views-check``) have not been built or checked. The effect of four flip-flops a gate against eight on power was not measured on a routed layout of eight, since eight broke the slew limit; layout 1 of run l01 (eight a gate with a buffer under each gate) drew 58.29 mW over the window.

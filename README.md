@@ -1,40 +1,43 @@
 # humpback-tr
 
-Humpback-tr is one transrater engine of a headend rate-shaper ASIC. It requantizes the DCT levels of two interleaved SD MPEG-2 programs to new quantiser scales and compensates the drift that requantization causes in the coefficient domain: for every inter block, a tile of sixteen 16 x 16 multipliers predicts the error that the decoder will see from the up to four reference error blocks that the motion vector's window overlaps. It is a flat hard block in IHP SG13G2 at 118 MHz with nine SRAMs, delivered in two revisions, base and final, that share one outline, one pin placement and one SRAM placement. The final revision adds per-position offset tables and zeroes isolated levels of magnitude one. Release 1.1 adds spare cells to the final revision's layout and, in metal on those spares, ECO 1, which lets software keep the isolated levels of each program (register KEEP_ISOLATED). The base revision has no spare cells.
+Humpback-tr is one transrater engine of a headend rate-shaper ASIC. It requantizes the DCT levels of two interleaved SD MPEG-2 programs to new quantiser scales and compensates the drift that requantization causes in the coefficient domain: for every inter block, a tile of sixteen 16 x 16 multipliers predicts the error that the decoder will see from the up to four reference error blocks that the motion vector's window overlaps. It is a flat hard block in IHP SG13G2 at 118 MHz with nine SRAMs, delivered in two revisions, base and final, that share one outline, one pin placement and one SRAM placement. The final revision adds per-position offset tables and zeroes isolated levels of magnitude one. Release 1.1 adds spare cells to the final revision's layout and, in metal on those spares, ECO 1, which lets software keep the isolated levels of each program (register KEEP_ISOLATED). The base revision has no spare cells. The candidate for release 1.2 adds the low-power revision, final_lp: ECO 1 with register clock gating, laid out anew in the same slot with spare cells, which draws 63.33 mW while the engine streams against ECO 1's 88.32 mW.
 
-![ECO 1: SRAMs in blue, requantizer region in orange, other cells in grey, spare cells in green and the spares that ECO 1 uses in magenta](doc/floorplan_final_eco1.png)
+![The low-power revision: SRAMs in blue, requantizer region in orange, other cells in grey, spare cells in green](doc/floorplan_final_lp.png)
 
-The specification, the interface, the integration notes and the design review are in doc/ (doc/floorplan_base.png, doc/floorplan_final.png and doc/floorplan_final_spares.png show the other databases the same way). runs/ holds the table of runs (runs/runs.csv) and a record of each run that decided something.
+The specification, the interface, the integration notes and the design review are in doc/ (doc/floorplan_base.png, doc/floorplan_final.png, doc/floorplan_final_spares.png and doc/floorplan_final_eco1.png show the other databases the same way, with the spares that ECO 1 uses in magenta). runs/ holds the table of runs (runs/runs.csv) and a record of each run that decided something.
 
 ## Targets and results
 
-Figures come from the release run of all four configurations recorded in runs/release-2.rst (`make signoff` with the release bars, clean checkout of commit 1aada7c), unless the row names another run. Base and final equal their release 1.0 figures (runs/release-1.rst, commit d336e86). "spares" is the final revision's layout with spare cells (run e02) and "ECO 1" the metal-only change made on it (run e03); both runs gave the same figures as release-2.
+Figures come from the release run of release 1.1 recorded in runs/release-2.rst (`make signoff` with the release bars, clean checkout of commit 1aada7c), unless the row names another run. Base and final equal their release 1.0 figures (runs/release-1.rst, commit d336e86). "spares" is the final revision's layout with spare cells (run e02), "ECO 1" the metal-only change made on it (run e03), and "low power" the low-power revision, whose figures come from its sign-off run l02 in the work checkout (commit 475edf1, SIGNOFF PASS).
 
-| target | limit | base | final | spares | ECO 1 |
-| --- | --- | --- | --- | --- | --- |
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | 8.474 ns | +0.70 ns | +0.59 ns | +0.58 ns | +0.58 ns |
-| hold, every mode, slow, typical and fast | 0 ns | +0.04 ns (shift, fast) | +0.03 ns (fast) | +0.02 ns (fast) | +0.02 ns (fast) |
-| scan shift at 25 MHz, setup | 40 ns | +3.81 ns | +3.11 ns | +3.03 ns | +3.03 ns |
-| port budgets, HCLK crossing and reset bounds | as specified | sdc, constrained and exceptions pass | pass | pass | pass |
-| clk insertion delay, all sinks with SRAM clock pins and spares, slow corner (own check) | 2.7 ns | 1.777 ns | 1.815 ns | 1.812 ns | 1.812 ns |
-| clk skew, same sinks, worst corner (own check) | 0.6 ns | 0.309 ns | 0.395 ns | 0.391 ns | 0.391 ns |
-| static IR drop per rail, fed at the TopMetal2 crossings | 2% | 0.074% (76.5 mW) | 0.074% (81.4 mW) | 0.125% (82.2 mW) | 0.125% (82.2 mW) |
-| sustained rate, cycles per block (bench run workload) | 242.8 | 192.54 | 192.55 | 192.55 | 192.55 |
-| last product to first requantized level (asserted in the bench) | 8 / 11 cycles | 6 | 9 | 9 | 9 |
-| outline, die area | 3:2, 50% of the base netlist; 2,824,000 to 2,825,000 um2 | 2058.3 x 1372.2 um, 2,824,399 um2, 49.86% at synthesis | the same outline, 53.92% at synthesis | the same outline | the same outline |
-| utilization of the free core on the final DEF (own floorplan check) | 45% to 60% | 53.81% | 58.44% | 59.24% | 59.24% |
-| frozen against the previous database (sign-off) | as listed | - | ports, pins, pin order, outline of the base | placement, ports, pins, pin order, outline of the final | base layers, ports, pins, pin order, outline, TopVia1 to TopMetal2 of the spares |
-| pins, macro orientation, routing layers, scan chains (own checks) | as specified | pass, chains 935/934 | pass, chains 1,027/1,026 | pass, chains 1,030 to 1,050 | pass, chains 1,030 to 1,050 |
-| spare cells | - | none | none | 49 islands, 954 cells, 1.82 nF of decoupling cells | 25 spares used, 56 nets rerouted (goal 60) |
-| masks changed against the previous database | - | - | all | all | Metal1 to Metal5, Via1 to Via4 |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
-| coverage, lines and branches | 90% | 99.1%, 98.7% | 99.1%, 98.8% | 99.1%, 98.8% | 99.1%, 98.8% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| cells (synthesized; planned about 29,000, ceiling 58,000) | 58,000 | 54,032 | 57,720 | 57,720 | 57,705 |
+| target | limit | base | final | spares | ECO 1 | low power |
+| --- | --- | --- | --- | --- | --- | --- |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | 8.474 ns | +0.70 ns | +0.59 ns | +0.58 ns | +0.58 ns | +0.73 ns |
+| hold, every mode, slow, typical and fast | 0 ns | +0.04 ns (shift, fast) | +0.03 ns (fast) | +0.02 ns (fast) | +0.02 ns (fast) | +0.09 ns (fast) |
+| scan shift at 25 MHz, setup | 40 ns | +3.81 ns | +3.11 ns | +3.03 ns | +3.03 ns | +2.95 ns |
+| port budgets, HCLK crossing and reset bounds | as specified | sdc, constrained and exceptions pass | pass | pass | pass | pass |
+| clk insertion delay, all sinks with SRAM clock pins and spares, slow corner (own check) | 2.7 ns | 1.777 ns | 1.815 ns | 1.812 ns | 1.812 ns | 1.815 ns |
+| clk skew, same sinks, worst corner (own check) | 0.6 ns | 0.309 ns | 0.395 ns | 0.391 ns | 0.391 ns | 0.529 ns |
+| static IR drop per rail, fed at the TopMetal2 crossings, with power on the whole workload run | 2% | 0.074% (76.5 mW) | 0.074% (81.4 mW) | 0.125% (82.2 mW) | 0.125% (82.2 mW) | 0.149% (56.9 mW) |
+| sustained rate, cycles per block (bench run workload) | 242.8 | 192.54 | 192.55 | 192.55 | 192.55 | 192.55 |
+| last product to first requantized level (asserted in the bench) | 8 / 11 cycles | 6 | 9 | 9 | 9 | 9 |
+| outline, die area | 3:2, 50% of the base netlist; 2,824,000 to 2,825,000 um2 | 2058.3 x 1372.2 um, 2,824,399 um2, 49.86% at synthesis | the same outline, 53.92% at synthesis | the same outline | the same outline | the same outline |
+| utilization of the free core on the final DEF (own floorplan check) | 45% to 60% | 53.81% | 58.44% | 59.24% | 59.24% | 55.77% |
+| frozen against the previous database (sign-off) | as listed | - | ports, pins, pin order, outline of the base | placement, ports, pins, pin order, outline of the final | base layers, ports, pins, pin order, outline, TopVia1 to TopMetal2 of the spares | ports, pins, pin order, outline of the base |
+| pins, macro orientation, routing layers, scan chains (own checks) | as specified | pass, chains 935/934 | pass, chains 1,027/1,026 | pass, chains 1,030 to 1,050 | pass, chains 1,030 to 1,050 | pass, chains 1,032 to 1,041 |
+| spare cells | - | none | none | 49 islands, 954 cells, 1.82 nF of decoupling cells | 25 spares used, 56 nets rerouted (goal 60) | 46 islands, 918 cells, 2.02 nF of decoupling cells |
+| masks changed against the previous database | - | - | all | all | Metal1 to Metal5, Via1 to Via4 | all |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
+| coverage, lines and branches | 90% | 99.1%, 98.7% | 99.1%, 98.8% | 99.1%, 98.8% | 99.1%, 98.8% | 98.9%, 98.6% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 20 of 20 |
+| cells (synthesized; planned about 29,000, ceiling 58,000) | 58,000 | 54,032 | 57,720 | 57,720 | 57,705 | 45,527 |
+| power over 200 to 1,300 us of the workload run, where the engine streams (sign-off) | low power: 66.2 mW | - | - | - | 88.32 mW (run l02's table) | 63.33 mW, 28.3% below ECO 1 |
 
 The block is flat, so no flat timing across a hierarchy applies.
 
 ## Status
+
+**Release 1.2 is not yet declared.** Its candidate is commit 3e20ba5. The low-power revision (final_lp) is signed off in the work checkout: SIGNOFF PASS with every own check, 63.33 mW over the streaming window against the goal of 66.2 mW, and every target of the block (run l02). A clone of 475edf1 with an empty HOME and an empty build folder rebuilt all five databases with `make layouts` in 30 minutes, each DEF byte for byte the work checkout's; it was then brought to 3e20ba5, which adds only the low-power figures to runs/signoff.csv, and `make signoff SIGNOFF_ARGS="--release -j 4"` was started in it. That run had not finished at the end of this session, so it gave no verdict, and the views of the databases have not been built or checked in a release clone. Base, final, the spare-cell database and ECO 1 are release 1.1's, rebuilt byte for byte by the same make.
 
 **Release 1.1** is commit 1aada7c, with the commit that records it (00b0ac3). From a fresh clone of 1aada7c with an empty HOME, `make signoff SIGNOFF_ARGS="--release -j 4"` built all four configurations and gave SIGNOFF PASS for each with the release bars, nothing open, and every own check of each passed, in 64 minutes (runs/release-2.rst). Base and final are release 1.0's layouts, rebuilt by the same make; the spare-cell database is the final revision's candidate for the base layers, and ECO 1 changes Metal1 to Metal5 and Via1 to Via4 on it.
 
@@ -43,6 +46,8 @@ The block is flat, so no flat timing across a hierarchy applies.
 The base revision is signed off: `make signoff` from a clean checkout of commit 7644acc gave SIGNOFF PASS and every own check passed (runs/signoff-2.rst). RTL freeze is declared at commit 4ba216d, and rtl/ has not changed since.
 
 The final revision is built as an ECO on the frozen base (eco/final.patch, applied to a copy by `make final-src`) and laid out in the base's routed database. `make signoff` from a clean checkout of commit 45c93a2 gave SIGNOFF PASS for both revisions in one run, with every own check of each passing (runs/signoff-4.rst), so both revisions are signed off in one outline with identical pins and SRAM places. The release run of d336e86 confirmed both (release-1).
+
+The low-power revision is ECO 1 with register clock gating in RTL (eco/final_lp.patch, applied after the two released patches by `make final_lp-src`), laid out anew in the base's routed database (final_lp_full), with spare islands (final_lp_spares) and a last hold repair timed with sign-off's parasitics (final_lp). Its bench and cases are ECO 1's, byte for byte (`make final_lp-bench-same`). The specification's Low-power revision part gives the gated registers, the gates' place in the clock tree and the power window; runs l01 and l02 record the clock trees and the sign-off.
 
 The spare-cell database is made by a scripted stage on the final revision's routed database (flow/spares.tcl), with every cell of release 1.0 fixed, and ECO 1 by a scripted stage on it (flow/eco1.tcl) that maps the change onto spare cells and routes the changed nets (eco/final_eco1.patch holds the RTL, applied after eco/final.patch by `make final_eco1-src`). The specification's ECO 1 part derives the islands and gives the method; runs e02 and e03 record them.
 
@@ -56,9 +61,17 @@ The spare-cell database is made by a scripted stage on the final revision's rout
 - An AHB-Lite transfer in the first cycle after `rst_n` ends gets ERROR, as specified; from the 8th `hclk` cycle it completes, and between the two either outcome is allowed.
 - ECO 1 changes nine masks. A net that only gains a pin keeps its wire, but the router still moved the `dequant` program register's Metal5 wire, which has no buffered copy to tap, and one tie net's; neighbouring nets on Metal1 to Metal4 may move aside. Holding every other wire as special wiring was tried and failed (the design review's E8). Only TopVia1 to TopMetal2 and the base layers are held by the frozen check.
 - The spare flip-flops are spread over the chains by proximity, so the chains grew unevenly (1,030 to 1,050, within the 2% balance).
-- The IR drop rose from 0.074% to 0.125% with the spare cells and decoupling cells; where and why was not looked into.
+- The IR drop rose from 0.074% to 0.125% with the spare cells and decoupling cells. The worst VDD point moved to an `hclk` tree buffer beside the matrix store's halo, in a rail stretch fed from one end that the spare stage filled with decoupling cells; with the 56,126 decoupling cells left out of ECO 1's DEF, sign-off's drop is 0.074% at the same currents (run l02). The rise comes from the decoupling cells' pin shapes in the drop analysis's grid, not from current; a drop analysis that models the decoupling cells' own supply current and charge was not tried.
 - The nets that ECO 1 taps for the address decode and the request were found by simulating the netlist (scripts/eco_nets.py) and are proved only by sign-off's equivalence check of the whole ECO netlist.
 - In ECO 1's bench, writes to KEEP_ISOLATED while running meet intra blocks only, and the check that both outcomes occur depends on where the crossing lands within a sweep of 4 to 28 cycles. None of sign-off's drawn mutants falls in the ECO 1 logic; eleven mutants made by hand (runs and specification) were caught by the new runs, and are not repeated by sign-off. `hresetn` in the middle of a KEEP_ISOLATED transfer is not tested on its own. The requantizer's port is `program_id`, since `program` is a reserved word.
+
+- The low-power revision gives each clock gate at most four flip-flops where the design review's L2 allows eight, because eight, spread along the data path by placement, broke the clock-pin slew limit of 150 ps at the typical corner without a buffer under the gate. The 1,535 gates (1,463 from synthesis, 72 copies made by place) cost more clock power than eight a gate would; the goal is met with 2.9 mW to spare.
+- Synthesis's own clock-gate inference was tried on ECO 1's RTL and gated 201 of 8,214 register bits; why it left the rest was not settled, and the gates are written in RTL instead.
+- The gates also open while `rst_n` is low, which a pure enable would not do, so that a simulation that starts in reset sets the gated registers; the asynchronous reset holds them in hardware either way.
+- The low-power layout's last hold repair reads sign-off's extraction of the spare-cell database (`make hold-eco-extract`), so `make layouts` runs that sign-off check as a build step. After detailed routing, up to ten paths into the intermediate store had missed hold at the fast corner by up to 0.11 ns although the flow repairs hold on global routes with 0.1 ns of margin; why the global-route estimate of those SRAM clock paths was that far off was not found.
+- The low-power bench runs in sign-off's simulator take about 2.5 to 4 minutes (167 s in run l02) against a budget of 40 s, because of the gated clocks, which makes its gate-level and mutant runs slow.
+- The low-power spare-cell database has 46 islands, 28 of them in the requantizer region, against 49 and 32 in ECO 1's, because the region is narrower for the smaller netlist.
+- The clock skew of the low-power revision is 0.529 ns at slow (own check, l02), within the 0.6 ns limit but closer to it than ECO 1's 0.391 ns.
 
 signoff/pending has no open item.
 
@@ -68,13 +81,16 @@ The project needs the installed tools named in tools/README.rst, which also says
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the model's tests and the unit benches, lock, design, bench, coverage and mutants of the base and lock, design and bench of the final revision and of ECO 1 in sign-off, synthesis, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF and the floorplan check |
+| `make ci` | the test command: the model's tests and the unit benches, lock, design, bench, coverage and mutants of the base and lock, design and bench of the final revision, of ECO 1 and of the low-power revision in sign-off, the low-power bench comparison with ECO 1's, synthesis, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF and the floorplan check |
 | `make model` | the reference model's tests, both revisions |
 | `make sim`, `make final-sim`, `make final_eco1-sim`, `make unit` | every bench run of a revision in the four-state simulator; the unit benches |
 | `make synth`, `make place`, `make layout` | synthesis, the flow to placement, the flow to GDS |
-| `make signoff` | all four configurations from a clean checkout to GDS, each later one from the database before it, the four whole sign-off runs side by side and every own check of each |
+| `make layouts`, `make signoff` | all five databases from a clean checkout to GDS, each later one from the database before it; then the five whole sign-off runs side by side and every own check of each |
 | `make REVISION=final_spares layout`, `make REVISION=final_eco1 synth layout` | the spare-cell database, and ECO 1 on it |
 | `make REVISION=final_eco1 eco-slack` | slack of the paths that ECO 1 changes, at the slow and fast corners |
+| `make REVISION=final_lp_full layout`, `make REVISION=final_lp_spares layout`, `make REVISION=final_lp synth layout` | the low-power revision's full layout, its spare cells, and its last hold repair |
+| `make REVISION=final_lp region-slack`, `path-report`, `final_lp-activity` | setup slack through the requantizer and the register block, the worst DRAM input paths, and each gated register's enable activity in the power window |
+| `make REVISION=final_lp_full layout-gating LAYOUT_STAGE=4_cts LAYOUT_STAGE_SDC=4_cts CORNERS=slow` | the gated clock tree before routing, one corner a session |
 | `make views`, `make views-check` | the hand-off views of each signed-off layout in build/views, and their checks |
 | `make floorplan-picture` | the picture of a revision's SRAMs, region and cells in doc/ |
 
