@@ -301,4 +301,4 @@ The plan for the low-power revision was reviewed before its work began (L1 to L4
      - The views of the spare-cell and ECO 1 databases were built and checked in the work checkout, not in the release clone.
      - minor
      - The release run builds and checks the views of every database in its own clone.
-     - Not yet done: the release run of 1.2 was started in a clone of the candidate and had not finished when this record was written.
+     - Release run release-3: in the clone of 6919299 that ``make signoff`` signed off, ``make views`` and ``make views-check`` passed for all five databases (timing models within 15 ps, every abstract routed with an empty violation report, the later abstracts equal to the final revision's), and the views self-tests failed every faulty copy.

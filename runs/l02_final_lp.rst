@@ -130,4 +130,4 @@ ECO 1's worst VDD point lies in a row stretch between the matrix store's halo an
 Not checked here
 ----------------
 
-The views of the low-power database (``make views``, ``make views-check``) have not been built or checked. The effect of four flip-flops a gate against eight on power was not measured on a routed layout of eight, since eight broke the slew limit; layout 1 of run l01 (eight a gate with a buffer under each gate) drew 58.29 mW over the window.
+The views of the low-power database (``make views``, ``make views-check``) were not built or checked in this run; release-3 built and checked them on the same layout. The effect of four flip-flops a gate against eight on power was not measured on a routed layout of eight, since eight broke the slew limit; layout 1 of run l01 (eight a gate with a buffer under each gate) drew 58.29 mW over the window.

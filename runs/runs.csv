@@ -29,3 +29,8 @@ release-2 final_spares,sign-off,0.58,0.00,0.02,,0,1075564
 release-2 final_eco1,sign-off,0.58,0.00,0.02,,0,1075564
 l01 final_lp_full,clock tree,,,,,,
 l02 final_lp,sign-off,0.73,0.00,0.09,,0,1012513
+release-3 base,sign-off,0.70,0.00,0.04,,0,977054
+release-3 final,sign-off,0.59,0.00,0.03,,0,1061063
+release-3 final_spares,sign-off,0.58,0.00,0.02,,0,1075564
+release-3 final_eco1,sign-off,0.58,0.00,0.02,,0,1075564
+release-3 final_lp,sign-off,0.73,0.00,0.09,,0,1012513

@@ -1,6 +1,6 @@
 # humpback-tr
 
-Humpback-tr is one transrater engine of a headend rate-shaper ASIC. It requantizes the DCT levels of two interleaved SD MPEG-2 programs to new quantiser scales and compensates the drift that requantization causes in the coefficient domain: for every inter block, a tile of sixteen 16 x 16 multipliers predicts the error that the decoder will see from the up to four reference error blocks that the motion vector's window overlaps. It is a flat hard block in IHP SG13G2 at 118 MHz with nine SRAMs, delivered in two revisions, base and final, that share one outline, one pin placement and one SRAM placement. The final revision adds per-position offset tables and zeroes isolated levels of magnitude one. Release 1.1 adds spare cells to the final revision's layout and, in metal on those spares, ECO 1, which lets software keep the isolated levels of each program (register KEEP_ISOLATED). The base revision has no spare cells. The candidate for release 1.2 adds the low-power revision, final_lp: ECO 1 with register clock gating, laid out anew in the same slot with spare cells, which draws 63.33 mW while the engine streams against ECO 1's 88.32 mW.
+Humpback-tr is one transrater engine of a headend rate-shaper ASIC. It requantizes the DCT levels of two interleaved SD MPEG-2 programs to new quantiser scales and compensates the drift that requantization causes in the coefficient domain: for every inter block, a tile of sixteen 16 x 16 multipliers predicts the error that the decoder will see from the up to four reference error blocks that the motion vector's window overlaps. It is a flat hard block in IHP SG13G2 at 118 MHz with nine SRAMs, delivered in two revisions, base and final, that share one outline, one pin placement and one SRAM placement. The final revision adds per-position offset tables and zeroes isolated levels of magnitude one. Release 1.1 adds spare cells to the final revision's layout and, in metal on those spares, ECO 1, which lets software keep the isolated levels of each program (register KEEP_ISOLATED). The base revision has no spare cells. Release 1.2 adds the low-power revision, final_lp: ECO 1 with register clock gating, laid out anew in the same slot with spare cells, which draws 63.33 mW while the engine streams against ECO 1's 88.32 mW.
 
 ![The low-power revision: SRAMs in blue, requantizer region in orange, other cells in grey, spare cells in green](doc/floorplan_final_lp.png)
 
@@ -8,7 +8,7 @@ The specification, the interface, the integration notes and the design review ar
 
 ## Targets and results
 
-Figures come from the release run of release 1.1 recorded in runs/release-2.rst (`make signoff` with the release bars, clean checkout of commit 1aada7c), unless the row names another run. Base and final equal their release 1.0 figures (runs/release-1.rst, commit d336e86). "spares" is the final revision's layout with spare cells (run e02), "ECO 1" the metal-only change made on it (run e03), and "low power" the low-power revision, whose figures come from its sign-off run l02 in the work checkout (commit 475edf1, SIGNOFF PASS).
+Figures come from the release run of release 1.2 recorded in runs/release-3.rst (`make signoff` with the release bars, clean checkout of commit 6919299), unless the row names another run. Base, final, spares and ECO 1 equal their release 1.1 figures (runs/release-2.rst, commit 1aada7c), and the low-power revision's equal those of its sign-off run l02 in the work checkout (commit 475edf1). "spares" is the final revision's layout with spare cells (run e02), "ECO 1" the metal-only change made on it (run e03), and "low power" the low-power revision (runs l01 and l02).
 
 | target | limit | base | final | spares | ECO 1 | low power |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -18,7 +18,7 @@ Figures come from the release run of release 1.1 recorded in runs/release-2.rst 
 | port budgets, HCLK crossing and reset bounds | as specified | sdc, constrained and exceptions pass | pass | pass | pass | pass |
 | clk insertion delay, all sinks with SRAM clock pins and spares, slow corner (own check) | 2.7 ns | 1.777 ns | 1.815 ns | 1.812 ns | 1.812 ns | 1.815 ns |
 | clk skew, same sinks, worst corner (own check) | 0.6 ns | 0.309 ns | 0.395 ns | 0.391 ns | 0.391 ns | 0.529 ns |
-| static IR drop per rail, fed at the TopMetal2 crossings, with power on the whole workload run | 2% | 0.074% (76.5 mW) | 0.074% (81.4 mW) | 0.125% (82.2 mW) | 0.125% (82.2 mW) | 0.149% (56.9 mW) |
+| static IR drop per rail, fed at the TopMetal2 crossings, with sign-off's power (the whole workload run; for low power the window) | 2% | 0.074% (76.5 mW) | 0.074% (81.4 mW) | 0.125% (82.2 mW) | 0.125% (82.2 mW) | 0.149% (63.33 mW) |
 | sustained rate, cycles per block (bench run workload) | 242.8 | 192.54 | 192.55 | 192.55 | 192.55 | 192.55 |
 | last product to first requantized level (asserted in the bench) | 8 / 11 cycles | 6 | 9 | 9 | 9 | 9 |
 | outline, die area | 3:2, 50% of the base netlist; 2,824,000 to 2,825,000 um2 | 2058.3 x 1372.2 um, 2,824,399 um2, 49.86% at synthesis | the same outline, 53.92% at synthesis | the same outline | the same outline | the same outline |
@@ -31,13 +31,14 @@ Figures come from the release run of release 1.1 recorded in runs/release-2.rst 
 | coverage, lines and branches | 90% | 99.1%, 98.7% | 99.1%, 98.8% | 99.1%, 98.8% | 99.1%, 98.8% | 98.9%, 98.6% |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 20 of 20 |
 | cells (synthesized; planned about 29,000, ceiling 58,000) | 58,000 | 54,032 | 57,720 | 57,720 | 57,705 | 45,527 |
+| power over the whole workload run, reset and the matrix store's load included (sign-off) | - | 76.5 mW | 81.4 mW | 82.2 mW | 82.2 mW | 56.90 mW (run l02, measurement only) |
 | power over 200 to 1,300 us of the workload run, where the engine streams (sign-off) | low power: 66.2 mW | - | - | - | 88.32 mW (run l02's table) | 63.33 mW, 28.3% below ECO 1 |
 
 The block is flat, so no flat timing across a hierarchy applies.
 
 ## Status
 
-**Release 1.2 is not yet declared.** Its candidate is commit 3e20ba5. The low-power revision (final_lp) is signed off in the work checkout: SIGNOFF PASS with every own check, 63.33 mW over the streaming window against the goal of 66.2 mW, and every target of the block (run l02). A clone of 475edf1 with an empty HOME and an empty build folder rebuilt all five databases with `make layouts` in 30 minutes, each DEF byte for byte the work checkout's; it was then brought to 3e20ba5, which adds only the low-power figures to runs/signoff.csv, and `make signoff SIGNOFF_ARGS="--release -j 4"` was started in it. That run had not finished at the end of this session, so it gave no verdict, and the views of the databases have not been built or checked in a release clone. Base, final, the spare-cell database and ECO 1 are release 1.1's, rebuilt byte for byte by the same make.
+**Release 1.2** is commit 6919299, with the commit that records it. From a fresh clone of 6919299 with an empty HOME and an empty build folder, `make signoff SIGNOFF_ARGS="--release -j 3"` built all five configurations, each DEF byte for byte the work checkout's, and gave SIGNOFF PASS for each with the release bars, nothing open, and every own check of each passed, in 183 minutes (runs/release-3.rst). In the same clone `make views` and `make views-check` passed for all five databases: the low-power revision's abstract equals the final revision's, and its timing models agree with its layout within 15 ps on every setup and hold arc. The low-power revision (final_lp) draws 63.33 mW over the streaming window against the goal of 66.2 mW and meets every target of the block. Base, final, the spare-cell database and ECO 1 are release 1.1's, rebuilt byte for byte by the same make. The five sign-off runs side by side came within 575 MB of the machine's 47 GB, and an earlier attempt lost one sign-off process to the kernel's memory limit; on a smaller machine, sign off in batches with `SIGNOFF_REVISIONS`.
 
 **Release 1.1** is commit 1aada7c, with the commit that records it (00b0ac3). From a fresh clone of 1aada7c with an empty HOME, `make signoff SIGNOFF_ARGS="--release -j 4"` built all four configurations and gave SIGNOFF PASS for each with the release bars, nothing open, and every own check of each passed, in 64 minutes (runs/release-2.rst). Base and final are release 1.0's layouts, rebuilt by the same make; the spare-cell database is the final revision's candidate for the base layers, and ECO 1 changes Metal1 to Metal5 and Via1 to Via4 on it.
 
@@ -56,8 +57,8 @@ The spare-cell database is made by a scripted stage on the final revision's rout
 - The isolated-level rule is read as the specification's Final revision section states: the position test uses the coefficient's zigzag position in both scans, and the three neighbours on each side are the levels before and after it in the block's transmission order (zigzag order only for zigzag-scanned blocks). This is the specification's reading of the requirement, chosen because the requirement budgets three cycles for a three-level look-ahead; it has not been confirmed by the requirement's owner.
 - Mutant survivors that no test reaches: bit 0 of the error saturation compare (flipping it never crosses the 511/512 boundary, checked over all 16,384 values), fetch idle's write-queue term (redundant: a k-induction proof over fetch shows that queued write data implies a counted drain), the bottom-right written flag set early (base only: the flag is always set 29 cycles before its first read), and the clock gate's test enable inverted (only the tile's clock gating changes). Each got a port-visible test, which catches a nearby faulty copy but cannot catch the equivalent mutant.
 - Equivalence of the final netlists with the RTL rests on proof for all but 460 of about 27,000 compare points; those 460, most of them in the dequantizer's step products, rest on 20,000 random cycles.
-- The timing models are checked against the layout's own port timing at each corner within 15 ps (`make views-check`); the tolerance was widened from 10 ps after the final layout's AHB-Lite setup arcs differed by up to 12.5 ps. Arcs on the safe side beyond that, up to 118 ps on `dram_rd_rsp_ready` and `dram_wr_data_last`, are listed by the check and allowed up to 250 ps. The comparison leaves out clock-tree latency, minimum period and pulse width, pin capacitances and limits, and scan shift mode.
-- The LEF abstract keeps the layout tool's full obstructions on Metal1 to Metal5, which overlap the edge pins. `make views-check` routes a port to each of the 454 signal pins of each revision's abstract with the layout tool's router, with the platform's tracks and with the block's own, and needs every net routed and no violation; both revisions passed on the views built in release-1. A router that does not enter a pin through the obstruction at the block's edge was not tried, and the abstract has no cut-outs around the pins.
+- The timing models are checked against the layout's own port timing at each corner within 15 ps (`make views-check`); the tolerance was widened from 10 ps after the final layout's AHB-Lite setup arcs differed by up to 12.5 ps. Arcs on the safe side beyond that, on `dram_rd_rsp_ready` and `dram_wr_data_last`, are listed by the check and allowed up to 250 ps: up to 118 ps on the earlier databases, and up to 230 ps on the low-power revision at the slow corner (clock-to-output early of `dram_wr_data_last`, the model earlier than the layout), which leaves 20 ps to the check's bound (runs/release-3.rst). The comparison leaves out clock-tree latency, minimum period and pulse width, pin capacitances and limits, and scan shift mode.
+- The LEF abstract keeps the layout tool's full obstructions on Metal1 to Metal5, which overlap the edge pins. `make views-check` routes a port to each of the 454 signal pins of each revision's abstract with the layout tool's router, with the platform's tracks and with the block's own, and needs every net routed and no violation; every database passed on the views built in release-3. A router that does not enter a pin through the obstruction at the block's edge was not tried, and the abstract has no cut-outs around the pins.
 - An AHB-Lite transfer in the first cycle after `rst_n` ends gets ERROR, as specified; from the 8th `hclk` cycle it completes, and between the two either outcome is allowed.
 - ECO 1 changes nine masks. A net that only gains a pin keeps its wire, but the router still moved the `dequant` program register's Metal5 wire, which has no buffered copy to tap, and one tie net's; neighbouring nets on Metal1 to Metal4 may move aside. Holding every other wire as special wiring was tried and failed (the design review's E8). Only TopVia1 to TopMetal2 and the base layers are held by the frozen check.
 - The spare flip-flops are spread over the chains by proximity, so the chains grew unevenly (1,030 to 1,050, within the 2% balance).
@@ -71,6 +72,7 @@ The spare-cell database is made by a scripted stage on the final revision's rout
 - The low-power layout's last hold repair reads sign-off's extraction of the spare-cell database (`make hold-eco-extract`), so `make layouts` runs that sign-off check as a build step. After detailed routing, up to ten paths into the intermediate store had missed hold at the fast corner by up to 0.11 ns although the flow repairs hold on global routes with 0.1 ns of margin; why the global-route estimate of those SRAM clock paths was that far off was not found.
 - The low-power bench runs in sign-off's simulator take about 2.5 to 4 minutes (167 s in run l02) against a budget of 40 s, because of the gated clocks, which makes its gate-level and mutant runs slow.
 - The low-power spare-cell database has 46 islands, 28 of them in the requantizer region, against 49 and 32 in ECO 1's, because the region is narrower for the smaller netlist.
+- `make signoff` runs the five sign-off runs side by side. In release-3 they left 575 MB of the machine's 47 GB at the lowest point sampled, and the earlier release attempt on the candidate 3e20ba5, at 4 threads a run, lost one sign-off process to the kernel's memory limit. Batches by `SIGNOFF_REVISIONS` would need less memory; that was not tried.
 - The clock skew of the low-power revision is 0.529 ns at slow (own check, l02), within the 0.6 ns limit but closer to it than ECO 1's 0.391 ns.
 
 signoff/pending has no open item.
