@@ -6,7 +6,8 @@ SRAM_LIBS = $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sra
 
 # synthesis; a patched revision's sources are made first
 $(REVISION_BUILD)/stamps/synth.sha1: FORCE $(if $(filter final,$(REVISION)),final-src) \
-  $(if $(filter final_eco1,$(REVISION)),final_eco1-src) $(if $(filter final_lp final_lp_full,$(REVISION)),final_lp-src)
+  $(if $(filter final_eco1,$(REVISION)),final_eco1-src) $(if $(filter final_lp final_lp_full,$(REVISION)),final_lp-src) \
+  $(if $(filter final_fast final_fast_full,$(REVISION)),final_fast-src)
 	$(call content_stamp,$(SYNTH_VERSION),tools/synth.tcl $(FUNC_SDC) $(PORTS_SDC) $(RTL) $(CELL_LIB) $(SRAM_LIBS))
 
 $(SYNTH_NETLIST): $(REVISION_BUILD)/stamps/synth.sha1
