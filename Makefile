@@ -79,8 +79,40 @@ else ifeq ($(REVISION),final_lp)
   LAYOUT_SCRIPTED_PREPARE = $(HOLD_ECO_EXTRACT)
   LAYOUT_SCRIPTED_ARGS = SCRIPTED_START_SDC=$(LAYOUT_SCRIPTED_FROM)/6_final.sdc \
     HOLD_ECO_PARASITICS=$(abspath build/signoff/final_lp_spares_parasitics/parasitics) HOLD_ECO_MARGIN=0.05
+else ifeq ($(REVISION),final_fast_full)
+  DESIGN_JSON := design_final_fast.json
+  REVISION_BUILD := build/final_fast_full
+  SYNTH_BUILD := build/final_fast
+  SIGNOFF_CONFIG := signoff/humpback_tr_final_fast.toml
+  LAYOUT_VARIANT := final_fast_full
+  LAYOUT_START := base
+  LAYOUT_REGION_ARGS := --region-density 0.60 --region-blockage 0
+  LAYOUT_VARIANT_ARGS := LAYOUT_GATE_GROUPS=1 LAYOUT_DRAM_CAPTURE=1 LAYOUT_FAST=1
+else ifeq ($(REVISION),final_fast_spares)
+  DESIGN_JSON := design_final_fast.json
+  REVISION_BUILD := build/final_fast_spares
+  SYNTH_BUILD := build/final_fast
+  SIGNOFF_CONFIG := signoff/humpback_tr_final_fast.toml
+  LAYOUT_VARIANT := final_fast_spares
+  LAYOUT_OUTLINE_VARIANT := final_fast_full
+  LAYOUT_SCRIPTED := spares.tcl
+  LAYOUT_SCRIPTED_START := final_fast_full
+  LAYOUT_SCRIPTED_INPUTS := flow/global_route.tcl flow/decaps.tcl
+  LAYOUT_SCRIPTED_ARGS = SPARES_HOLD_REPAIR=1 SPARES_CLOCK_REACH=60 SCRIPTED_START_SDC=$(LAYOUT_SCRIPTED_FROM)/6_final.sdc
+else ifeq ($(REVISION),final_fast)
+  DESIGN_JSON := design_final_fast.json
+  REVISION_BUILD := build/final_fast
+  SIGNOFF_CONFIG := signoff/humpback_tr_final_fast.toml
+  LAYOUT_VARIANT := final_fast
+  LAYOUT_OUTLINE_VARIANT := final_fast_full
+  LAYOUT_SCRIPTED := hold_eco.tcl
+  LAYOUT_SCRIPTED_START := final_fast_spares
+  LAYOUT_SCRIPTED_INPUTS := flow/global_route.tcl flow/decaps.tcl
+  LAYOUT_SCRIPTED_PREPARE = $(HOLD_ECO_EXTRACT_FAST)
+  LAYOUT_SCRIPTED_ARGS = SCRIPTED_START_SDC=$(LAYOUT_SCRIPTED_FROM)/6_final.sdc \
+    HOLD_ECO_PARASITICS=$(abspath build/signoff/final_fast_spares_parasitics/parasitics) HOLD_ECO_MARGIN=0.05
 else
-  $(error REVISION must be base, final, final_spares, final_eco1, final_lp_full, final_lp_spares or final_lp)
+  $(error REVISION must be base, final, final_spares, final_eco1, final_lp_full, final_lp_spares, final_lp, final_fast_full, final_fast_spares or final_fast)
 endif
 SYNTH_BUILD ?= $(REVISION_BUILD)
 
@@ -93,9 +125,11 @@ BENCH_TOP := $(call design_field,["bench"]["top"])
 BENCH := $(call design_field,["bench"]["files"])
 BENCH_INC := $(call design_field,["bench"]["inc"])
 
-FUNC_SDC := constraints/humpback_tr.func.sdc
-FLOW_SDC := constraints/humpback_tr.flow.sdc
-PORTS_SDC := constraints/humpback_tr.ports.sdc
+# the 135 MHz speed grade has constraints of its own at 7.407 ns
+CONSTRAINTS_PREFIX := constraints/humpback_tr$(if $(filter final_fast%,$(REVISION)),_final_fast)
+FUNC_SDC := $(CONSTRAINTS_PREFIX).func.sdc
+FLOW_SDC := $(CONSTRAINTS_PREFIX).flow.sdc
+PORTS_SDC := $(CONSTRAINTS_PREFIX).ports.sdc
 
 SYNTH_DIR := $(SYNTH_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/humpback_tr.v
@@ -173,6 +207,11 @@ check-final-lp:
 	$(MAKE) --no-print-directory REVISION=final_lp final_lp-src final_lp-bench-same final_lp-bench-same-selftest
 	signoff run signoff/humpback_tr_final_lp.toml --only lock,design,bench --out build/signoff/final_lp_function_ci
 
+# the speed grade's function checks in CI, and its bench and cases against ECO 1's
+check-final-fast:
+	$(MAKE) --no-print-directory REVISION=final_fast final_fast-src final_fast-bench-same final_fast-bench-same-selftest
+	signoff run signoff/humpback_tr_final_fast.toml --only lock,design,bench --out build/signoff/final_fast_function_ci
+
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff/early
 
@@ -189,6 +228,10 @@ layouts:
 	$(MAKE) --no-print-directory REVISION=final_lp_full layout
 	$(MAKE) --no-print-directory REVISION=final_lp_spares layout
 	$(MAKE) --no-print-directory REVISION=final_lp layout
+	$(MAKE) --no-print-directory REVISION=final_fast synth
+	$(MAKE) --no-print-directory REVISION=final_fast_full layout
+	$(MAKE) --no-print-directory REVISION=final_fast_spares layout
+	$(MAKE) --no-print-directory REVISION=final_fast layout
 
 signoff: layouts
 	@mkdir -p build/checks
@@ -200,6 +243,10 @@ signoff: layouts
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  echo "== $$revision"; grep -E '^(FAIL|ERROR|SIGNOFF|own checks|== )' build/checks/signoff_$$revision.log; \
 	done; exit $$status
+
+# sign-off's parasitics of the speed grade's spare-cell database, which its hold repair reads
+HOLD_ECO_EXTRACT_FAST = signoff run signoff/humpback_tr_final_fast.toml -D layout=final_fast_spares --only parasitics \
+  --out build/signoff/final_fast_spares_parasitics
 
 # sign-off's parasitics of the low-power spare-cell database, which its hold repair reads
 HOLD_ECO_EXTRACT = signoff run signoff/humpback_tr_final_lp.toml -D layout=final_lp_spares --only parasitics \
@@ -225,7 +272,8 @@ CLOCK_TREE_CORNERS = slow typ fast
 # every later revision's srams, die, rows and pins must equal the base's
 OWN_CHECKS = scan-shift clock-tree xcheck floorplan-final power-sources-check \
   $(if $(filter-out base,$(REVISION)),views-compare-macros) $(if $(filter final_spares final_eco1,$(REVISION)),eco-slack) \
-  $(if $(filter final_lp,$(REVISION)),region-slack final_lp-bench-same)
+  $(if $(filter final_lp,$(REVISION)),region-slack final_lp-bench-same) \
+  $(if $(filter final_fast,$(REVISION)),region-slack final_fast-bench-same)
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -296,5 +344,5 @@ clean:
 
 FORCE:
 
-.PHONY: all model synth sim sim-runs equiv check-function check-final check-final-eco1 check-final-lp early layouts signoff signoff-revision ci clean power-sources power-sources-check FORCE
+.PHONY: all model synth sim sim-runs equiv check-function check-final check-final-eco1 check-final-lp check-final-fast early layouts signoff signoff-revision ci clean power-sources power-sources-check FORCE
 .PHONY: own-checks own-checks-selftest floorplan-final clock-tree clock-tree-selftest hold-eco-extract

@@ -123,3 +123,35 @@ final_lp-activity-selftest:
 	@echo "enable activity selftest: PASS"
 
 .PHONY: final_lp-activity final_lp-activity-selftest
+
+# the 135 MHz speed grade: the low-power revision's sources with eco/final_fast.patch on top, which
+# changes rtl/ only
+FINAL_FAST_SRC := build/final_fast/src
+FINAL_FAST_PATCHES := eco/final.patch eco/final_eco1.patch eco/final_lp.patch eco/final_fast.patch
+
+build/final_fast/stamps/src.sha1: FORCE
+	$(call content_stamp,$(FINAL_COPIED) $(FINAL_FAST_PATCHES),$(sort $(shell find $(FINAL_COPIED) -type f)) $(FINAL_FAST_PATCHES))
+
+$(FINAL_FAST_SRC)/.patched: build/final_fast/stamps/src.sha1
+	$(call patched_copy,$(FINAL_FAST_SRC),$(FINAL_FAST_PATCHES))
+
+# the bench reads ECO 1's cases from ECO 1's copy
+final_fast-src: $(FINAL_FAST_SRC)/.patched final_eco1-src
+
+# the revision's bench and cases must be ECO 1's, byte for byte
+final_fast-bench-same: final_fast-src
+	python3 scripts/compare_bench.py --reference $(FINAL_ECO1_SRC) --revision $(FINAL_FAST_SRC) tb tests/cases
+
+# a copy with one byte changed in the bench, and one with a case file missing, must both fail
+final_fast-bench-same-selftest: final_fast-src
+	python3 scripts/compare_bench.py --selftest --reference $(FINAL_ECO1_SRC) --revision $(FINAL_FAST_SRC) tb tests/cases
+
+build/final_fast/sim/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' +define+FUNCTIONAL $(addprefix +incdir+,$(BENCH_INC)) $(RTL) $(SIM_MODELS) $(BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+final_fast-sim:
+	$(MAKE) --no-print-directory REVISION=final_fast final_fast-src sim-runs
+
+.PHONY: final_fast-src final_fast-bench-same final_fast-bench-same-selftest final_fast-sim
