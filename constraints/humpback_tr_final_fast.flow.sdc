@@ -23,3 +23,13 @@ set_max_delay 7.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # nor towards the core
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# repair margins at 7.407 ns
+# Placement and tree repairs aim past the period on two kinds of paths. Those into the
+# requantizer and the register block keep 0.6 ns for later changes on the spare islands. Those
+# into the tile's products and sums lost 0.35 ns from the tree to the routed block at 8.474 ns,
+# where the routed wires in the multiplier array run longer than the placement's estimate.
+set region_clock_pins [get_pins -of_objects [get_cells -filter "is_sequential == true" {u_requant.* u_regs.*}] -filter "is_clock"]
+set_clock_uncertainty -setup 0.85 $region_clock_pins
+set tile_clock_pins [get_pins -of_objects [get_cells -filter "is_sequential == true" {u_tile.product* u_tile.acc*}] -filter "is_clock"]
+set_clock_uncertainty -setup 0.60 $tile_clock_pins

@@ -18,7 +18,7 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: layout-outline outline-freeze layout-start layout-floorplan layout-place layout-cts layout-grt layout-route layout-final
-.PHONY: floorplan-picture layout-picture readme-picture layout-timing layout-gating layout-check layout-check-selftest place floorplan-check layout
+.PHONY: floorplan-picture layout-picture readme-picture layout-timing layout-classes layout-gating layout-check layout-check-selftest place floorplan-check layout
 
 # what the rest of the build reads: the placed design, and the final one for sign-off
 PLACED_DEF = $(LAYOUT_RESULTS)/3_5_place_dp.def
@@ -118,6 +118,14 @@ layout-check-selftest:
 layout-timing:
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=$(LAYOUT_STAGE)_timing \
 	  LAYOUT_STAGE=$(LAYOUT_STAGE) LAYOUT_STAGE_SDC=$(LAYOUT_STAGE_SDC) $(if $(LAYOUT_CONGESTION),LAYOUT_CONGESTION=1)
+
+# worst setup path by class at a saved stage; PATH_CLASSES_PROPAGATED=1 after the tree,
+# PATH_CLASSES_GLOBAL_ROUTE=1 on global routes
+layout-classes:
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/path_classes.tcl) RUN_LOG_NAME_STEM=$(LAYOUT_STAGE)_classes \
+	  LAYOUT_STAGE=$(LAYOUT_STAGE) LAYOUT_STAGE_SDC=$(LAYOUT_STAGE_SDC) \
+	  $(if $(PATH_CLASSES_PROPAGATED),PATH_CLASSES_PROPAGATED=1) $(if $(PATH_CLASSES_GLOBAL_ROUTE),PATH_CLASSES_GLOBAL_ROUTE=1) > /dev/null
+	@sed -n '/^class /,$$p' $(LAYOUT_HOME)/logs/ihp-sg13g2/humpback_tr/$(LAYOUT_VARIANT)/$(LAYOUT_STAGE)_classes.log | grep -v '^\[\|^Elapsed\|^Log\|^$(LAYOUT_STAGE)'
 
 # the gated clock tree's spread, the hold of the srams' inputs from gated registers and the
 # setup of the gates' enables, at a saved stage

@@ -122,13 +122,74 @@ if {[info exists ::env(LAYOUT_GATE_GROUPS)]} {
       }
     }
   }
+
+  # every buffer of the ungated tree, for a pin that must come ahead of its registers
+  set tree_drivers [dict create]
+  set pending [list $clock_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+        dict set tree_drivers [$inst getName] $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+
+  # Useful skew: an sram named in LAYOUT_SRAM_ADVANCE (instance:ns) gets its clock that much
+  # ahead of the median of its capture registers, since its read leaves no room for a balanced
+  # tree. The fast corner's target moves by the same share of the insertion delay.
+  set advances [dict create]
+  if {[info exists ::env(LAYOUT_SRAM_ADVANCE)]} {
+    foreach item $::env(LAYOUT_SRAM_ADVANCE) {
+      lassign [split $item :] instance advance
+      dict set advances $instance $advance
+    }
+  }
+
   set copies 0
   foreach {name pin} $::sram_clock_pins {
     set iterm [[$block findInst $name] findITerm $pin]
     set x [[$iterm getBBox] xMin]
     set y [[$iterm getBBox] yMin]
+    set sram_target $target
+    set sram_target_early $target_early
+    set pool [dict values $drivers]
+    set reach 11
+    if {[dict exists $advances $name]} {
+      set captures {}
+      foreach output [[$block findInst $name] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+            lappend captures [get_pins [[$load getInst] getName]/CLK]
+          }
+        }
+      }
+      if {[llength $captures] == 0} {
+        error "post_cts.tcl: no capture registers found at the outputs of $name"
+      }
+      set late [lsort -real [lmap capture $captures {get_property $capture arrival_max_rise}]]
+      set early [lsort -real [lmap capture $captures {get_property $capture arrival_min_rise}]]
+      set middle [expr {[llength $late] / 2}]
+      set advance [dict get $advances $name]
+      set sram_target [expr {[lindex $late $middle] - $advance}]
+      set sram_target_early [expr {[lindex $early $middle] - $advance * $target_early / $target}]
+      set pool [dict values $tree_drivers]
+      set reach 23
+      puts [format "post_cts: %s's %d capture registers at %.3f ns late, %.3f ns early; its clock aimed %.2f ns ahead" \
+        $name [llength $captures] [lindex $late $middle] [lindex $early $middle] $advance]
+    }
     set candidates {}
-    foreach leaf_driver [dict values $drivers] {
+    foreach leaf_driver $pool {
       set parent [[lindex [lmap term [$leaf_driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
       if {[llength [$parent getITerms]] - 1 < 8} {
         set box [$leaf_driver getBBox]
@@ -147,7 +208,7 @@ if {[info exists ::env(LAYOUT_GATE_GROUPS)]} {
     $output connect $net
     $iterm connect $net
     set best ""
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 11] {
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 $reach] {
       lassign $candidate distance leaf_driver parent
       $buffer swapMaster [$leaf_driver getMaster]
       set sinks [leaf_sinks $parent]
@@ -158,7 +219,7 @@ if {[info exists ::env(LAYOUT_GATE_GROUPS)]} {
       set arrival_early [get_property [get_pins $name/$pin] arrival_min_rise]
       set delay [expr {[latest_arrival $sinks] - $before}]
       $input disconnect
-      set cost [expr {abs($arrival - $target) + abs($arrival_early - $target_early) + $delay}]
+      set cost [expr {abs($arrival - $sram_target) + abs($arrival_early - $sram_target_early) + $delay}]
       if {$best eq "" || $cost < [lindex $best 4]} {
         set best [list $parent $distance $arrival [$leaf_driver getMaster] $cost]
       }
