@@ -28,6 +28,11 @@ views_run = $(LAYOUT_FLOW) run NUM_CORES=$(VIEWS_THREADS) FLOW_VARIANT=$(VIEWS_R
   REPORTS_DIR=$(abspath $(VIEWS_WORK))/reports OBJECTS_DIR=$(abspath $(VIEWS_WORK))/objects \
   RUN_SCRIPT=$(abspath flow/$(1)) RUN_LOG_NAME_STEM=$(2) VIEWS_DATABASE=$(VIEWS_RESULTS)/6_final.odb $(3)
 
+# The sessions that time the layout for the models and for their check read the timer's own
+# settings where the tool's make include names a file of them, so that both time the layout as
+# sign-off's timer does.
+views_timer = $(if $(VIEWS_TIMER_SETTINGS),VIEWS_TIMER_SETTINGS=$(abspath $(VIEWS_TIMER_SETTINGS)))
+
 .PHONY: views $(addprefix views-,$(VIEWS_REVISIONS)) views-revision views-check views-check-liberty
 .PHONY: views-compare-macros views-compare-abstracts views-check-selftest views-check-access
 
@@ -83,18 +88,18 @@ $(VIEWS_WORK)/humpback_tr.func.model.sdc: $(VIEWS)/humpback_tr.func.sdc
 
 # timing models, one session a corner
 $(VIEWS)/humpback_tr_%.lib: $(VIEWS)/humpback_tr_%.spef $(VIEWS_WORK)/humpback_tr.func.model.sdc \
-    $(VIEWS_RESULTS)/6_final.odb flow/views_timing.tcl
+    $(VIEWS_RESULTS)/6_final.odb flow/views_timing.tcl $(VIEWS_TIMER_SETTINGS)
 	$(call views_run,views_timing.tcl,timing_$*,VIEWS_CORNER=$(call views_short,$*) \
 	  VIEWS_SDC=$(abspath $(VIEWS_WORK))/humpback_tr.func.model.sdc VIEWS_SPEF=$(abspath $<) \
-	  VIEWS_LIBRARY=humpback_tr_$* VIEWS_MODEL=$(abspath $@))
+	  VIEWS_LIBRARY=humpback_tr_$* VIEWS_MODEL=$(abspath $@) $(views_timer))
 
 # own checks: each model against the layout's timing at its corner, and the two revisions' floorplans
 VIEWS_CHECKS = build/views_work/checks
 
 $(VIEWS_WORK)/ports_%.tsv: $(VIEWS)/humpback_tr_%.spef $(VIEWS_RESULTS)/6_final.odb flow/views_ports.tcl \
-    $(VIEWS_SIGNOFF_SDC) constraints/humpback_tr.ports.sdc
+    $(VIEWS_SIGNOFF_SDC) constraints/humpback_tr.ports.sdc $(VIEWS_TIMER_SETTINGS)
 	$(call views_run,views_ports.tcl,ports_$*,VIEWS_CORNER=$(call views_short,$*) VIEWS_SPEF=$(abspath $<) \
-	  VIEWS_SIGNOFF_SDC=$(VIEWS_SIGNOFF_SDC) VIEWS_PORTS=$(abspath $@))
+	  VIEWS_SIGNOFF_SDC=$(VIEWS_SIGNOFF_SDC) VIEWS_PORTS=$(abspath $@) $(views_timer))
 
 views-check-liberty: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/humpback_tr_$(corner).lib $(VIEWS_WORK)/ports_$(corner).tsv)
 	@status=0; for corner in $(VIEWS_CORNERS); do \

@@ -5,6 +5,9 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(VIEWS_DATABASE)
+if {[info exists ::env(VIEWS_TIMER_SETTINGS)]} {
+  source $::env(VIEWS_TIMER_SETTINGS)
+}
 read_spef $::env(VIEWS_SPEF)
 
 # as sign-off reads them: budgets against the built tree, then the parasitics again, because

@@ -5,6 +5,9 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(VIEWS_DATABASE)
+if {[info exists ::env(VIEWS_TIMER_SETTINGS)]} {
+  source $::env(VIEWS_TIMER_SETTINGS)
+}
 
 # the constraints come without set_driving_cell, which would count the driver of the clock
 # port into every arc

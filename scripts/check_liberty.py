@@ -15,11 +15,11 @@ import sys
 # uncertainty of the clocks.
 TOLERANCE_NS = 0.015
 
-# A model collapses every path to a port into one arc per edge and keeps the extreme one, so on
-# outputs that gather several registers through one gate (dram_rd_rsp_ready, dram_wr_data_last)
-# it can be earlier for early arcs and later for late arcs than the layout's own timing, by up to
-# 118 ps at slow on the base layout. That side is safe for the chip. It is listed, and fails only
-# beyond the 250 ps setup uncertainty, which it would take from the chip's own paths.
+# A model that is earlier on an early arc or later on a late arc than the layout is safe for the
+# chip. Such differences came from the model session timing a gate's inputs as switching together
+# where they are bits of one counter (up to 230 ps on dram_wr_data_last), until the views' sessions
+# timed them apart as sign-off does. They are listed, and fail only beyond the 250 ps setup
+# uncertainty, which they would take from the chip's own paths.
 PESSIMISM_NS = 0.250
 
 SETUP_ROLES = {"setup", "recovery"}
