@@ -190,11 +190,12 @@ region-slack:
 	@sram_libs="$(foreach m,1P_256x48 1P_512x64 2P_256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)"; \
 	REGION_SLACK_CORNER=slow_1p08V_125C REGION_SLACK_PLATFORM=$(LAYOUT_PLATFORM) REGION_SLACK_DEF=$(FINAL_DEF) \
 	REGION_SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef REGION_SLACK_SRAM_LEFS="$(LAYOUT_SRAMS)" \
-	REGION_SLACK_SRAM_LIBS="$$sram_libs" REGION_SLACK_MARGIN=$(REGION_SLACK_MARGIN) \
+	REGION_SLACK_SRAM_LIBS="$$sram_libs" REGION_SLACK_MARGIN=$(REGION_SLACK_MARGIN) REGION_SLACK_SDC=$(FUNC_SDC) \
 	openroad -no_init -exit scripts/region_slack.tcl > $(CHECKS_DIR)/region_slack.log 2>&1; status=$$?; \
 	sed -n '/^unit/,$$p' $(CHECKS_DIR)/region_slack.log; grep '^FAIL' $(CHECKS_DIR)/region_slack.log; exit $$status
 
-# worst setup paths from ports to registers, as PATH_FROM and PATH_TO name them
+# worst setup paths from ports or cells to registers, as PATH_FROM and PATH_TO name them, with the
+# clock paths expanded when PATH_CLOCKS is set
 PATH_FROM ?= dram_rd_rsp_data*
 PATH_TO ?= u_fetch.*fill_entries*
 path-report:
@@ -202,7 +203,8 @@ path-report:
 	@sram_libs="$(foreach m,1P_256x48 1P_512x64 2P_256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)"; \
 	PATH_REPORT_CORNER=slow_1p08V_125C PATH_REPORT_PLATFORM=$(LAYOUT_PLATFORM) PATH_REPORT_DEF=$(FINAL_DEF) \
 	PATH_REPORT_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef PATH_REPORT_SRAM_LEFS="$(LAYOUT_SRAMS)" \
-	PATH_REPORT_SRAM_LIBS="$$sram_libs" PATH_REPORT_FROM='$(PATH_FROM)' PATH_REPORT_TO='$(PATH_TO)' \
+	PATH_REPORT_SRAM_LIBS="$$sram_libs" PATH_REPORT_FROM='$(PATH_FROM)' PATH_REPORT_TO='$(PATH_TO)' PATH_REPORT_SDC=$(FUNC_SDC) \
+	$(if $(PATH_CLOCKS),PATH_REPORT_CLOCKS=1) \
 	openroad -no_init -exit scripts/path_report.tcl > $(CHECKS_DIR)/path_report.log 2>&1; status=$$?; \
 	grep -v '^\[WARNING' $(CHECKS_DIR)/path_report.log | sed -n '/^Startpoint/,$$p'; exit $$status
 

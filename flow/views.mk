@@ -7,8 +7,10 @@ VIEWS_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/humpback_tr/$(VIEWS_REVISION)
 VIEWS_NAME = humpback_tr$(if $(filter-out base,$(VIEWS_REVISION)),_$(VIEWS_REVISION))
 VIEWS_SIGNOFF = build/signoff/$(VIEWS_NAME)
 VIEWS_CONFIG = signoff/$(VIEWS_NAME).toml
-VIEWS_SIGNOFF_SDC = constraints/humpback_tr.func.sdc
-VIEWS_REVISIONS = base final final_spares final_eco1 final_lp
+# the speed grade has constraints of its own
+VIEWS_CONSTRAINTS = constraints/humpback_tr$(if $(filter final_fast,$(VIEWS_REVISION)),_final_fast)
+VIEWS_SIGNOFF_SDC = $(VIEWS_CONSTRAINTS).func.sdc
+VIEWS_REVISIONS = base final final_spares final_eco1 final_lp final_fast
 VIEWS_BUILT = $(foreach revision,$(VIEWS_REVISIONS),$(if $(wildcard $(LAYOUT_HOME)/results/ihp-sg13g2/humpback_tr/$(revision)/6_final.odb),$(revision)))
 
 # corners by the names of sign-off's parasitics, in the order slow, typical, fast
@@ -71,15 +73,16 @@ $(VIEWS_SPEFS) &: $(wildcard $(VIEWS_SIGNOFF)/report.json) $(VIEWS_RESULTS)/6_fi
 
 # constraints: the register that the budgets count from, then each mode standalone
 $(VIEWS_WORK)/reference.tsv: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_SPEFS) flow/views_reference.tcl \
-    $(VIEWS_SIGNOFF_SDC) constraints/humpback_tr.ports.sdc
+    $(VIEWS_SIGNOFF_SDC) $(VIEWS_CONSTRAINTS).ports.sdc
 	@mkdir -p $(@D)
 	$(call views_run,views_reference.tcl,reference,VIEWS_SPEFS="$(abspath $(VIEWS_SPEFS))" \
 	  VIEWS_SIGNOFF_SDC=$(VIEWS_SIGNOFF_SDC) VIEWS_REFERENCE=$(abspath $@))
 
 views_sdc = python3 flow/views_sdc.py --revision $(VIEWS_REVISION) --netlist $(VIEWS)/humpback_tr.v \
-  --reference $(VIEWS_WORK)/reference.tsv --config $(VIEWS_CONFIG)
+  --reference $(VIEWS_WORK)/reference.tsv --config $(VIEWS_CONFIG) \
+  --constraints $(VIEWS_CONSTRAINTS)
 
-$(VIEWS)/humpback_tr.%.sdc: constraints/humpback_tr.%.sdc constraints/humpback_tr.ports.sdc \
+$(VIEWS)/humpback_tr.%.sdc: $(VIEWS_CONSTRAINTS).%.sdc $(VIEWS_CONSTRAINTS).ports.sdc \
     $(VIEWS_WORK)/reference.tsv $(VIEWS)/humpback_tr.v flow/views_sdc.py $(VIEWS_CONFIG)
 	$(views_sdc) --mode $* --out $@
 
@@ -97,7 +100,7 @@ $(VIEWS)/humpback_tr_%.lib: $(VIEWS)/humpback_tr_%.spef $(VIEWS_WORK)/humpback_t
 VIEWS_CHECKS = build/views_work/checks
 
 $(VIEWS_WORK)/ports_%.tsv: $(VIEWS)/humpback_tr_%.spef $(VIEWS_RESULTS)/6_final.odb flow/views_ports.tcl \
-    $(VIEWS_SIGNOFF_SDC) constraints/humpback_tr.ports.sdc $(VIEWS_TIMER_SETTINGS)
+    $(VIEWS_SIGNOFF_SDC) $(VIEWS_CONSTRAINTS).ports.sdc $(VIEWS_TIMER_SETTINGS)
 	$(call views_run,views_ports.tcl,ports_$*,VIEWS_CORNER=$(call views_short,$*) VIEWS_SPEF=$(abspath $<) \
 	  VIEWS_SIGNOFF_SDC=$(VIEWS_SIGNOFF_SDC) VIEWS_PORTS=$(abspath $@) $(views_timer))
 
@@ -115,11 +118,11 @@ views-compare-macros:
 	python3 scripts/compare_macros.py $(VIEWS_BASE_DEF) $(LAYOUT_HOME)/results/ihp-sg13g2/humpback_tr/$(VIEWS_COMPARED)/6_final.def \
 	  --lef $(LAYOUT_SRAMS)
 
-# the final revision's abstract equals the base's, and those of its spare-cell, ECO and low-power
-# databases its own
+# the final revision's abstract equals the base's, and those of its spare-cell, ECO, low-power and
+# speed-grade databases its own
 views-compare-abstracts:
 	python3 scripts/compare_abstracts.py build/views/base/humpback_tr.lef build/views/final/humpback_tr.lef
-	@for revision in $(filter final_spares final_eco1 final_lp,$(VIEWS_BUILT)); do \
+	@for revision in $(filter final_spares final_eco1 final_lp final_fast,$(VIEWS_BUILT)); do \
 	  echo "python3 scripts/compare_abstracts.py build/views/final/humpback_tr.lef build/views/$$revision/humpback_tr.lef"; \
 	  python3 scripts/compare_abstracts.py build/views/final/humpback_tr.lef build/views/$$revision/humpback_tr.lef || exit 1; \
 	done

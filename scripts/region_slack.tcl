@@ -15,7 +15,7 @@ foreach lef $::env(REGION_SLACK_SRAM_LEFS) {
 read_def $::env(REGION_SLACK_DEF)
 read_spef $::env(REGION_SLACK_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/humpback_tr.func.sdc
+read_sdc $::env(REGION_SLACK_SDC)
 set_propagated_clock [all_clocks]
 
 set failed 0
