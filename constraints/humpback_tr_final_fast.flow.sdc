@@ -25,11 +25,22 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # repair margins at 7.407 ns
-# Placement and tree repairs aim past the period on two kinds of paths. Those into the
-# requantizer and the register block keep 0.6 ns for later changes on the spare islands. Those
-# into the tile's products and sums lost 0.35 ns from the tree to the routed block at 8.474 ns,
-# where the routed wires in the multiplier array run longer than the placement's estimate.
+# Placement and tree repairs aim past the period, by clock uncertainty on the capture flip-flops'
+# clock pins, which sign-off's constraints do not carry. Every path gets 0.1 ns, since the tile's
+# products lost 0.6 ns and the register block's crossing 0.35 ns from the tree or global routes to
+# sign-off's extraction (runs t02 and t03). Paths into the requantizer and the register block get
+# 0.6 ns more, which they must keep for later changes on the spare islands, and paths into the
+# tile's products and sums 0.5 ns. The matrix store's capture registers keep sign-off's value,
+# because only the clock offset can help their read.
+set_clock_uncertainty -setup 0.35 [all_clocks]
 set region_clock_pins [get_pins -of_objects [get_cells -filter "is_sequential == true" {u_requant.* u_regs.*}] -filter "is_clock"]
-set_clock_uncertainty -setup 0.85 $region_clock_pins
+set_clock_uncertainty -setup 0.95 $region_clock_pins
 set tile_clock_pins [get_pins -of_objects [get_cells -filter "is_sequential == true" {u_tile.product* u_tile.acc*}] -filter "is_clock"]
-set_clock_uncertainty -setup 0.60 $tile_clock_pins
+set_clock_uncertainty -setup 0.85 $tile_clock_pins
+set capture_clock_pins [get_pins -of_objects [get_cells -filter "is_sequential == true" u_matrix_store.word*] -filter "is_clock"]
+set_clock_uncertainty -setup 0.25 $capture_clock_pins
+
+# The register crossing is bounded at 6.4 ns here, 0.6 ns under its bound, for the register
+# block's reserve.
+set_max_delay 6.4 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 6.4 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]

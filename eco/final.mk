@@ -124,10 +124,10 @@ final_lp-activity-selftest:
 
 .PHONY: final_lp-activity final_lp-activity-selftest
 
-# the 135 MHz speed grade: the low-power revision's sources with eco/final_fast.patch on top, which
-# changes rtl/ only
+# the 135 MHz speed grade: the low-power revision's sources, unchanged, since the layout closed it
+# without an RTL change
 FINAL_FAST_SRC := build/final_fast/src
-FINAL_FAST_PATCHES := eco/final.patch eco/final_eco1.patch eco/final_lp.patch eco/final_fast.patch
+FINAL_FAST_PATCHES := eco/final.patch eco/final_eco1.patch eco/final_lp.patch
 
 build/final_fast/stamps/src.sha1: FORCE
 	$(call content_stamp,$(FINAL_COPIED) $(FINAL_FAST_PATCHES),$(sort $(shell find $(FINAL_COPIED) -type f)) $(FINAL_FAST_PATCHES))

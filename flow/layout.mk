@@ -120,11 +120,12 @@ layout-timing:
 	  LAYOUT_STAGE=$(LAYOUT_STAGE) LAYOUT_STAGE_SDC=$(LAYOUT_STAGE_SDC) $(if $(LAYOUT_CONGESTION),LAYOUT_CONGESTION=1)
 
 # worst setup path by class at a saved stage; PATH_CLASSES_PROPAGATED=1 after the tree,
-# PATH_CLASSES_GLOBAL_ROUTE=1 on global routes
+# PATH_CLASSES_GLOBAL_ROUTE=1 on global routes, PATH_CLASSES_SPEF=FILE with an extraction
 layout-classes:
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/path_classes.tcl) RUN_LOG_NAME_STEM=$(LAYOUT_STAGE)_classes \
 	  LAYOUT_STAGE=$(LAYOUT_STAGE) LAYOUT_STAGE_SDC=$(LAYOUT_STAGE_SDC) \
-	  $(if $(PATH_CLASSES_PROPAGATED),PATH_CLASSES_PROPAGATED=1) $(if $(PATH_CLASSES_GLOBAL_ROUTE),PATH_CLASSES_GLOBAL_ROUTE=1) > /dev/null
+	  $(if $(PATH_CLASSES_PROPAGATED),PATH_CLASSES_PROPAGATED=1) $(if $(PATH_CLASSES_GLOBAL_ROUTE),PATH_CLASSES_GLOBAL_ROUTE=1) \
+	  $(if $(PATH_CLASSES_SPEF),PATH_CLASSES_SPEF=$(abspath $(PATH_CLASSES_SPEF))) > /dev/null
 	@sed -n '/^class /,$$p' $(LAYOUT_HOME)/logs/ihp-sg13g2/humpback_tr/$(LAYOUT_VARIANT)/$(LAYOUT_STAGE)_classes.log | grep -v '^\[\|^Elapsed\|^Log\|^$(LAYOUT_STAGE)'
 
 # the gated clock tree's spread, the hold of the srams' inputs from gated registers and the

@@ -11,7 +11,9 @@ set_case_analysis 0 [get_ports scan_en]
 if {[info exists ::env(PATH_CLASSES_PROPAGATED)]} {
   set_propagated_clock [all_clocks]
 }
-if {[info exists ::env(PATH_CLASSES_GLOBAL_ROUTE)]} {
+if {[info exists ::env(PATH_CLASSES_SPEF)]} {
+  read_spef -corner slow $::env(PATH_CLASSES_SPEF)
+} elseif {[info exists ::env(PATH_CLASSES_GLOBAL_ROUTE)]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
