@@ -46,6 +46,42 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [pins_of $net]
 }
 
+# At 7.407 ns the matrix store's read has no room beyond its clock offset, and the offset that
+# the tree's stage aims at comes out smaller on sign-off's extraction. Capture registers with less
+# than 0.1 ns of setup there get their clock a buffer later, on a buffer of their own for each
+# clock net; they are early in the tree, so the skew over every sink does not grow.
+if {[info exists ::env(HOLD_ECO_LATE_CAPTURE)]} {
+  set late_pins [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.1 \
+      -to [get_pins $::env(HOLD_ECO_LATE_CAPTURE)/D]] {
+    set cell [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    set clock_pin [get_pins $cell/CLK]
+    dict lappend late_pins [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+  }
+  set moved 0
+  dict for {net pins} $late_pins {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pins -buffer_name late_capture_buffer \
+      -net_name late_capture_net]
+    if {[catch {$buffer getName} buffer_name]} {
+      set buffer_name [get_full_name $buffer]
+    }
+    foreach iterm [[$block findInst $buffer_name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
+    incr moved [llength $pins]
+  }
+  puts [format "hold_eco: %d capture registers on %d later clock buffers, worst setup %.3f ns" $moved \
+    [dict size $late_pins] [worst_slack -max]]
+}
+
+# At 7.407 ns the routed wires of a few long nets passed the capacitance limit on sign-off's
+# extraction (a reference bank's capture register drove 316 fF against 300 fF), so the speed
+# grade repairs slew and load on these parasitics first.
+if {[info exists ::env(HOLD_ECO_REPAIR_DESIGN)]} {
+  repair_design -slew_margin 20 -cap_margin 20
+}
 repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -skip_cell_moves
 puts [format "hold_eco: worst hold %.3f ns, worst setup %.3f ns after, on the parasitics read" [worst_slack -min] [worst_slack -max]]
 detailed_placement -max_displacement {60 20}

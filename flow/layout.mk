@@ -151,7 +151,7 @@ ifneq ($(LAYOUT_SCRIPTED),)
 LAYOUT_SCRIPTED_FROM = $(LAYOUT_HOME)/results/ihp-sg13g2/humpback_tr/$(LAYOUT_SCRIPTED_START)
 
 $(REVISION_BUILD)/stamps/layout.sha1: FORCE
-	$(call content_stamp,$(LAYOUT_SCRIPTED),flow/$(LAYOUT_SCRIPTED) $(LAYOUT_SCRIPTED_INPUTS) flow/config.mk \
+	$(call content_stamp,$(LAYOUT_SCRIPTED) $(LAYOUT_SCRIPTED_ARGS),flow/$(LAYOUT_SCRIPTED) $(LAYOUT_SCRIPTED_INPUTS) flow/config.mk \
 	  $(LAYOUT_SCRIPTED_FROM)/6_final.def $(LAYOUT_SCRIPTED_FROM)/6_final.v $(LAYOUT_SCRIPTED_FROM)/scan_chains.tsv)
 
 $(LAYOUT_RESULTS)/6_1_fill.odb: $(REVISION_BUILD)/stamps/layout.sha1

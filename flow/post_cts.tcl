@@ -143,14 +143,40 @@ if {[info exists ::env(LAYOUT_GATE_GROUPS)]} {
   }
 
   # Useful skew: an sram named in LAYOUT_SRAM_ADVANCE (instance:ns) gets its clock that much
-  # ahead of the median of its capture registers, since its read leaves no room for a balanced
-  # tree. The fast corner's target moves by the same share of the insertion delay.
+  # ahead of the earliest of its capture registers, since its read leaves no room for a balanced
+  # tree. The sram pin cannot come much earlier than the nearest tree buffers allow, and the
+  # capture registers that still miss on sign-off's extraction get a later clock in the last
+  # hold repair (flow/hold_eco.tcl). The fast corner's target moves by the same share of the
+  # insertion delay.
   set advances [dict create]
   if {[info exists ::env(LAYOUT_SRAM_ADVANCE)]} {
     foreach item $::env(LAYOUT_SRAM_ADVANCE) {
       lassign [split $item :] instance advance
       dict set advances $instance $advance
     }
+  }
+  set capture_arrivals [dict create]
+  dict for {name advance} $advances {
+    set captures {}
+    foreach output [[$block findInst $name] getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+          lappend captures [get_pins [[$load getInst] getName]/CLK]
+        }
+      }
+    }
+    if {[llength $captures] == 0} {
+      error "post_cts.tcl: no capture registers found at the outputs of $name"
+    }
+    estimate_parasitics -placement
+    set late [lsort -real [lmap capture $captures {get_property $capture arrival_max_rise}]]
+    set early [lsort -real [lmap capture $captures {get_property $capture arrival_min_rise}]]
+    dict set capture_arrivals $name [list [lindex $late 0] [lindex $early 0]]
+    puts [format "post_cts: %s's %d capture registers, earliest %.3f ns late, %.3f ns early; its clock aimed %.2f ns ahead" \
+      $name [llength $captures] [lindex $late 0] [lindex $early 0] $advance]
   }
 
   set copies 0
@@ -163,30 +189,12 @@ if {[info exists ::env(LAYOUT_GATE_GROUPS)]} {
     set pool [dict values $drivers]
     set reach 11
     if {[dict exists $advances $name]} {
-      set captures {}
-      foreach output [[$block findInst $name] getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-          continue
-        }
-        foreach load [[$output getNet] getITerms] {
-          if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
-            lappend captures [get_pins [[$load getInst] getName]/CLK]
-          }
-        }
-      }
-      if {[llength $captures] == 0} {
-        error "post_cts.tcl: no capture registers found at the outputs of $name"
-      }
-      set late [lsort -real [lmap capture $captures {get_property $capture arrival_max_rise}]]
-      set early [lsort -real [lmap capture $captures {get_property $capture arrival_min_rise}]]
-      set middle [expr {[llength $late] / 2}]
+      lassign [dict get $capture_arrivals $name] earliest earliest_early
       set advance [dict get $advances $name]
-      set sram_target [expr {[lindex $late $middle] - $advance}]
-      set sram_target_early [expr {[lindex $early $middle] - $advance * $target_early / $target}]
+      set sram_target [expr {$earliest - $advance}]
+      set sram_target_early [expr {$earliest_early - $advance * $target_early / $target}]
       set pool [dict values $tree_drivers]
       set reach 23
-      puts [format "post_cts: %s's %d capture registers at %.3f ns late, %.3f ns early; its clock aimed %.2f ns ahead" \
-        $name [llength $captures] [lindex $late $middle] [lindex $early $middle] $advance]
     }
     set candidates {}
     foreach leaf_driver $pool {
@@ -234,6 +242,7 @@ if {[info exists ::env(LAYOUT_GATE_GROUPS)]} {
     puts [format "post_cts: %s/%s on its own %s from %s, %.0f um away, clk at %.3f ns" $name $pin [$master getName] \
       [$parent getName] [ord::dbu_to_microns $distance] $arrival]
   }
+
   detailed_placement
   estimate_parasitics -placement
 } else {

@@ -215,6 +215,16 @@ proc net_with_room {candidates pin extra} {
   error "spares.tcl: no $pin net with room near [[lindex $candidates 0] getName]"
 }
 
+# The net that feeds a copy of a leaf buffer: the leaf's parent, or with SPARES_COPY_FROM_LEAF the
+# leaf itself, so that the copy sits a level below the leaves. In the speed grade a copy on a parent
+# 330 um away came 0.3 ns after every register, and one on an upper net 0.3 ns before.
+proc copy_source {leaf_driver} {
+  if {[info exists ::env(SPARES_COPY_FROM_LEAF)]} {
+    return [[lindex [signal_iterms $leaf_driver OUTPUT] 0] getNet]
+  }
+  return [[lindex [signal_iterms $leaf_driver INPUT] 0] getNet]
+}
+
 # A leaf of the tree with room takes the flip-flops. Where the leaves nearby are full, a copy
 # of a leaf's buffer on the same parent net drives the island alone.
 proc clock_net_for {candidates extra name} {
@@ -230,7 +240,7 @@ proc clock_net_for {candidates extra name} {
   foreach inst $candidates {
     set leaf_driver [[net_driver [[$inst findITerm CLK] getNet]] getInst]
     set input [lindex [signal_iterms $leaf_driver INPUT] 0]
-    set parent [$input getNet]
+    set parent [copy_source $leaf_driver]
     set before [expr {[dict exists $added [$parent getName]] ? [dict get $added [$parent getName]] : 0}]
     if {[load_count $parent] + $before + 1 > 8} {
       continue
@@ -279,7 +289,7 @@ proc clock_copy_near {x y count name} {
   foreach item [lsort -integer -index 0 $keyed] {
     set leaf_driver [lindex $item 1]
     set input [lindex [signal_iterms $leaf_driver INPUT] 0]
-    set parent [$input getNet]
+    set parent [copy_source $leaf_driver]
     set before [expr {[dict exists $added [$parent getName]] ? [dict get $added [$parent getName]] : 0}]
     if {[load_count $parent] + $before + 1 > 8} {
       continue
@@ -365,11 +375,14 @@ foreach site $sites {
       || [catch {clock_net_for $clock_candidates $flop_count "${name_prefix}_clock"} clock_net]} {
     set clock_net [clock_copy_near [expr {$x + $offset / 2}] $y $flop_count "${name_prefix}_clock"]
   }
-  if {[catch {net_with_room $near RESET_B $flop_count} reset_net]} {
-    set reset_net [net_with_room [nearest_anchors [expr {$x + $offset / 2}] $y 40 domain_anchors] RESET_B $flop_count]
+  # where the 40 nearest of the domain are full too, as at 7.407 ns, the 400 nearest are tried
+  if {[catch {net_with_room $near RESET_B $flop_count} reset_net]
+      && [catch {net_with_room [nearest_anchors [expr {$x + $offset / 2}] $y 40 domain_anchors] RESET_B $flop_count} reset_net]} {
+    set reset_net [net_with_room [nearest_anchors [expr {$x + $offset / 2}] $y 400 domain_anchors] RESET_B $flop_count]
   }
-  if {[catch {net_with_room $near SCE $flop_count} enable_net]} {
-    set enable_net [net_with_room [nearest_anchors [expr {$x + $offset / 2}] $y 40 domain_anchors] SCE $flop_count]
+  if {[catch {net_with_room $near SCE $flop_count} enable_net]
+      && [catch {net_with_room [nearest_anchors [expr {$x + $offset / 2}] $y 40 domain_anchors] SCE $flop_count} enable_net]} {
+    set enable_net [net_with_room [nearest_anchors [expr {$x + $offset / 2}] $y 400 domain_anchors] SCE $flop_count]
   }
   foreach net [list $clock_net $reset_net $enable_net] {
     dict set touched [$net getName] $net
