@@ -99,7 +99,7 @@ else ifeq ($(REVISION),final_fast_spares)
   LAYOUT_SCRIPTED := spares.tcl
   LAYOUT_SCRIPTED_START := final_fast_full
   LAYOUT_SCRIPTED_INPUTS := flow/global_route.tcl flow/decaps.tcl
-  LAYOUT_SCRIPTED_ARGS = SPARES_HOLD_REPAIR=1 SPARES_CLOCK_REACH=60 SCRIPTED_START_SDC=$(LAYOUT_SCRIPTED_FROM)/6_final.sdc
+  LAYOUT_SCRIPTED_ARGS = SPARES_HOLD_REPAIR=1 SPARES_CLOCK_REACH=60 SPARES_COPY_FROM_LEAF=1 SCRIPTED_START_SDC=$(LAYOUT_SCRIPTED_FROM)/6_final.sdc
 else ifeq ($(REVISION),final_fast)
   DESIGN_JSON := design_final_fast.json
   REVISION_BUILD := build/final_fast
@@ -111,7 +111,8 @@ else ifeq ($(REVISION),final_fast)
   LAYOUT_SCRIPTED_INPUTS := flow/global_route.tcl flow/decaps.tcl
   LAYOUT_SCRIPTED_PREPARE = $(HOLD_ECO_EXTRACT_FAST)
   LAYOUT_SCRIPTED_ARGS = SCRIPTED_START_SDC=$(LAYOUT_SCRIPTED_FROM)/6_final.sdc \
-    HOLD_ECO_PARASITICS=$(abspath build/signoff/final_fast_spares_parasitics/parasitics) HOLD_ECO_MARGIN=0.05
+    HOLD_ECO_PARASITICS=$(abspath build/signoff/final_fast_spares_parasitics/parasitics) HOLD_ECO_MARGIN=0.05 HOLD_ECO_REPAIR_DESIGN=1 \
+    HOLD_ECO_LATE_CAPTURE=u_matrix_store.word*
 else
   $(error REVISION must be base, final, final_spares, final_eco1, final_lp_full, final_lp_spares, final_lp, final_fast_full, final_fast_spares or final_fast)
 endif
@@ -189,36 +190,43 @@ sim: sim-runs
 # equivalence
 equiv: $(REVISION_BUILD)/equiv/pass
 
-# sign-off
+# sign-off; CHECK_ARGS gives the partial runs below their threads, as CI does
+CHECK_ARGS ?=
+
+# patched copies are made one at a time, since checks that run side by side share ECO 1's copy
+SOURCES_LOCK = mkdir -p build && flock build/sources.lock
+
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants $(CHECK_ARGS) --out build/signoff/function
 
 # the final revision's function checks in CI: lock, design and bench on its patched sources
 check-final:
-	$(MAKE) --no-print-directory REVISION=final final-src
-	signoff run signoff/humpback_tr_final.toml --only lock,design,bench --out build/signoff/final_function_ci
+	$(SOURCES_LOCK) $(MAKE) --no-print-directory REVISION=final final-src
+	signoff run signoff/humpback_tr_final.toml --only lock,design,bench $(CHECK_ARGS) --out build/signoff/final_function_ci
 
 # ECO 1's function checks in CI, on its sources patched over the final revision's
 check-final-eco1:
-	$(MAKE) --no-print-directory REVISION=final_eco1 final_eco1-src
-	signoff run signoff/humpback_tr_final_eco1.toml --only lock,design,bench --out build/signoff/final_eco1_function_ci
+	$(SOURCES_LOCK) $(MAKE) --no-print-directory REVISION=final_eco1 final_eco1-src
+	signoff run signoff/humpback_tr_final_eco1.toml --only lock,design,bench $(CHECK_ARGS) --out build/signoff/final_eco1_function_ci
 
 # the low-power revision's function checks in CI, and its bench and cases against ECO 1's
 check-final-lp:
-	$(MAKE) --no-print-directory REVISION=final_lp final_lp-src final_lp-bench-same final_lp-bench-same-selftest
-	signoff run signoff/humpback_tr_final_lp.toml --only lock,design,bench --out build/signoff/final_lp_function_ci
+	$(SOURCES_LOCK) $(MAKE) --no-print-directory REVISION=final_lp final_lp-src final_lp-bench-same final_lp-bench-same-selftest
+	signoff run signoff/humpback_tr_final_lp.toml --only lock,design,bench $(CHECK_ARGS) --out build/signoff/final_lp_function_ci
 
 # the speed grade's function checks in CI, and its bench and cases against ECO 1's
 check-final-fast:
-	$(MAKE) --no-print-directory REVISION=final_fast final_fast-src final_fast-bench-same final_fast-bench-same-selftest
-	signoff run signoff/humpback_tr_final_fast.toml --only lock,design,bench --out build/signoff/final_fast_function_ci
+	$(SOURCES_LOCK) $(MAKE) --no-print-directory REVISION=final_fast final_fast-src final_fast-bench-same final_fast-bench-same-selftest
+	signoff run signoff/humpback_tr_final_fast.toml --only lock,design,bench $(CHECK_ARGS) --out build/signoff/final_fast_function_ci
 
 early: $(EARLY_INPUT)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) $(CHECK_ARGS) --out build/signoff/early
 
-# Every revision is built, each later one from the routed database before it, and then all five
-# are signed off side by side. The own checks run even when sign-off fails, so that one run shows both.
-SIGNOFF_REVISIONS = base final final_spares final_eco1 final_lp
+# Every revision is built, each later one from the routed database before it, and then signed off
+# in batches whose runs go side by side. A batch's peaks, as measured in SIGNOFF_MEMORY, add up to at
+# most 85% of the machine's memory. The own checks run even when sign-off fails, so that one run shows both.
+SIGNOFF_REVISIONS = base final final_spares final_eco1 final_lp final_fast
+SIGNOFF_MEMORY = runs/signoff_memory.csv
 
 layouts:
 	$(MAKE) --no-print-directory REVISION=base synth layout
@@ -236,11 +244,15 @@ layouts:
 
 signoff: layouts
 	@mkdir -p build/checks
-	@pids=""; for revision in $(SIGNOFF_REVISIONS); do \
-	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision > build/checks/signoff_$$revision.log 2>&1 & \
-	  pids="$$pids $$!"; \
-	done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	@batches=$$(python3 scripts/signoff_batches.py --table $(SIGNOFF_MEMORY) --signoff-args="$(SIGNOFF_ARGS)" \
+	  $(SIGNOFF_REVISIONS)) || exit 1; \
+	status=0; while read -r batch; do \
+	  pids=""; for revision in $$batch; do \
+	    $(MAKE) --no-print-directory REVISION=$$revision signoff-revision < /dev/null > build/checks/signoff_$$revision.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	done <<< "$$batches"; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  echo "== $$revision"; grep -E '^(FAIL|ERROR|SIGNOFF|own checks|== )' build/checks/signoff_$$revision.log; \
 	done; exit $$status
@@ -259,7 +271,9 @@ hold-eco-extract:
 # the sign-off line stays apart from the one that calls make, or 'make -n' would start a run
 signoff-revision:
 	@mkdir -p $(CHECKS_DIR)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); echo $$? > $(CHECKS_DIR)/signoff_status
+	python3 scripts/peak_memory.py --out $(CHECKS_DIR)/signoff_peak_mb -- \
+	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); echo $$? > $(CHECKS_DIR)/signoff_status
+	@echo "signoff peak memory: $$(cat $(CHECKS_DIR)/signoff_peak_mb 2> /dev/null || echo 'not measured') MB"
 	$(MAKE) --no-print-directory own-checks
 	@exit $$(cat $(CHECKS_DIR)/signoff_status)
 
@@ -326,19 +340,37 @@ clock-tree-selftest: $(FINAL_DEF) $(SCAN_CHAINS)
 	else echo "WRONG $$register on the port passed or did not run"; echo "clock tree selftest: FAIL"; exit 1; fi
 
 # continuous integration: every step runs, and the summary counts them
-CI_STEPS = model unit check-function check-final check-final-eco1 check-final-lp synth $(if $(PLACED_DEF),place) equiv early $(if $(PLACED_DEF),floorplan-check)
+CI_STEPS = model unit check-function check-final check-final-eco1 check-final-lp check-final-fast synth \
+  $(if $(PLACED_DEF),place) equiv early $(if $(PLACED_DEF),floorplan-check)
+
+# Up to CI_JOBS steps run side by side, each with its own log and at most CI_THREADS threads in
+# sign-off and layout. The function check's mutants are the longest step, so it gets more threads
+# and starts first, with the final revision's bench and synthesis.
+CI_JOBS = 4
+CI_THREADS = 3
+CI_THREADS_check-function = 6
+CI_ORDER = check-function check-final synth
 
 ci:
 	@mkdir -p build/ci
-	@rm -f build/ci/steps.txt
-	@for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; fi; \
-	  echo "$$result $$step $$((SECONDS - start)) s" >> build/ci/steps.txt; \
-	done
+	@rm -f build/ci/steps.txt build/ci/*.result
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) $(addprefix ci-,$(filter $(CI_ORDER),$(CI_STEPS)) $(filter-out $(CI_ORDER),$(CI_STEPS)))
+	@for step in $(CI_STEPS); do cat build/ci/$$step.result 2> /dev/null || echo "FAIL $$step no result"; done > build/ci/steps.txt
 	@cat build/ci/steps.txt
 	@! grep -q '^FAIL' build/ci/steps.txt
+
+# each step is a make of its own, without the jobserver, as when run by hand
+$(addprefix ci-,$(CI_STEPS)): ci-%:
+	@echo "== $* started"
+	@start=$$SECONDS; threads=$(or $(CI_THREADS_$*),$(CI_THREADS)); \
+	if python3 scripts/peak_memory.py --out build/ci/$*.peak_mb -- $(MAKE) --no-print-directory -j1 $* \
+	  CHECK_ARGS="-j $$threads" LAYOUT_THREADS=$$threads < /dev/null > build/ci/$*.log 2>&1; \
+	then result=PASS; else result=FAIL; tail -20 build/ci/$*.log; fi; \
+	echo "$$result $* $$((SECONDS - start)) s" | tee build/ci/$*.result
+
+ci-place: ci-synth
+ci-equiv ci-early: ci-$(if $(PLACED_DEF),place,synth)
+ci-floorplan-check: ci-place
 
 clean:
 	if [ -d build ]; then find build/ -mindepth 1 -delete; fi
@@ -346,4 +378,5 @@ clean:
 FORCE:
 
 .PHONY: all model synth sim sim-runs equiv check-function check-final check-final-eco1 check-final-lp check-final-fast early layouts signoff signoff-revision ci clean power-sources power-sources-check FORCE
+.PHONY: $(addprefix ci-,$(CI_STEPS))
 .PHONY: own-checks own-checks-selftest floorplan-final clock-tree clock-tree-selftest hold-eco-extract
