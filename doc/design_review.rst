@@ -302,3 +302,63 @@ The plan for the low-power revision was reviewed before its work began (L1 to L4
      - minor
      - The release run builds and checks the views of every database in its own clone.
      - Release run release-3: in the clone of 6919299 that ``make signoff`` signed off, ``make views`` and ``make views-check`` passed for all five databases (timing models within 15 ps, every abstract routed with an empty violation report, the later abstracts equal to the final revision's), and the views self-tests failed every faulty copy.
+
+Speed grade
+-----------
+
+The plan for the 135 MHz speed grade was reviewed in the same way before any of its work (S1 to S4 of that review, listed here under the same names). The review of release 1.2 then gave five findings that the speed grade acts on (R1 to R5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A register stage in the 16 multipliers, about 700 flip-flops clocked in every cycle of an inter block, costs about 5.8 mW at 135 MHz with its share of the clock tree, more than the 3.55 mW that a goal of 76.0 mW left above equal energy per cycle.
+     - serious
+     - The multiplier path is shortened inside its stage first, and split only if the placed path still misses. The goal is 78.0 mW. No RTL change was needed: the placed multiplier path missed by 0.543 ns before timing repair and met after it, and repair with margin kept it met after routing, so no flip-flop was added.
+     - Runs t01 to t05 (the multiplier's path and depth at each stage), and sign-off's power check over the window (run t05: 74.38 mW).
+   * - S2
+     - The matrix store's read has about 0 ns with a balanced tree: 7.407 - 0.25 - 6.80 - 0.29 = +0.07 ns, less the derate on the unshared clock branches.
+     - serious
+     - The store's clock pin is aimed ahead of its earliest capture register from the first clock-tree run, from any buffer of the ungated tree, with the offset inside the skew limit over every sink. Where sign-off's extraction of the spare-cell database still shows a capture register under 0.1 ns of setup, the last hold repair gives it a later clock on a buffer of its own. The setup of the store's address, data and enables is timed against the earlier clock like any path.
+     - Run t01 (the miss with a balanced tree, -0.053 ns), runs t02 to t05 (the pin's and the registers' arrivals), sign-off's setup at slow and the own clock-tree check (run t05).
+   * - S3
+     - An exact latency assertion of 10 after a multiplier stage could be wrong on every inter block, depending on where the count starts.
+     - minor
+     - No stage was added, so the latency stays 9 cycles and the requantizer's assertion (13 cycles after ``pred_ready``) is unchanged.
+     - The requantizer's assertion on every inter block in every bench run at 7.407 ns (sign-off's bench, gate-level and mutant runs of run t05; the gate-level resets run from the all-ones start fails for another reason, signoff/pending).
+   * - S4
+     - The 0.6 ns reserve through the requantizer and the register block is barely larger than ECO 1's worst loss of 0.61 ns.
+     - minor
+     - Kept at 0.6 ns. The flow's constraints make the repairs aim 0.7 ns past the period on those paths and bound the register crossing 0.6 ns under its limit, since repair alone left the crossing at 0.538 ns (run t03).
+     - ``make REVISION=final_fast region-slack`` on the signed-off database (run t05).
+   * - R1
+     - Five sign-off runs side by side left 575 MB of 47 GB, an earlier release attempt lost a run to the kernel's memory limit, and six would not fit.
+     - serious
+     - Each sign-off run's peak memory is measured (the summed proportional set size of its process tree, sampled every 2 s), kept in runs/signoff_memory.csv with the run that measured it, and ``make signoff`` runs the configurations in batches whose peaks add up to at most 85% of the machine's memory. A configuration without a measured peak stops it.
+     - The measured peaks in runs/signoff_memory.csv (base 11,474 MB and final_lp 13,722 MB at 3 threads, run memory-1; final_fast 18,225 MB at 7, run t05; final, the spare-cell database and ECO 1 not yet measured, so ``make signoff`` stops on them); the batch script's failure on a table without a peak. No release run has used the batches yet.
+   * - R2
+     - CI took about 28 minutes against the aim of 20, every step in series.
+     - moderate
+     - Independent CI steps run side by side, each with its own log, output folder and thread count, and the chain from synthesis to the early sign-off keeps its order.
+     - ``bash .ci/run`` in a fresh clone of commit 840d271 with an empty HOME: 12 passed and 0 failed in 1,030 s, on a machine shared with a sign-off run (run ci-1 took 825 s).
+   * - R3
+     - The low-power revision's run record gave its worst setup and hold figures but not their paths.
+     - minor
+     - ``make layout-classes`` gives the worst setup path of each class at any saved stage, on estimates or on an extraction, and each speed-grade run record tables it before and after.
+     - Runs t01 to t05.
+   * - R4
+     - After detailed routing, up to ten paths into the intermediate store missed hold by up to 0.11 ns, although hold was repaired on global routes with a margin of 0.1 ns.
+     - moderate
+     - Cause: the global-route estimate charges Metal3 at 0.183 fF/um, while the long data wires in the channel between the store's two SRAMs, with few neighbours, extract at about 0.096 fF/um, so the estimate overstates their delay by 0.04 ns to 0.12 ns at fast and hold looks better than it is. The launch and SRAM clock estimates are off by a few tens of picoseconds in the same direction and mostly cancel, and the corners did not mix (the session with both corners matched one with the fast corner alone on every clock pin). The hold repair on sign-off's extraction of the spare-cell database stays the last layout step, in the speed grade too.
+     - Comparison of the ten paths at global route, after routing with the flow's extraction and with sign-off's (the worst, ``u_tile.hold[0][1][15]`` into ``u_inter0`` A_DIN[31]: +0.187, +0.124 and +0.073 ns); sign-off's hold in both modes at every corner (run t05).
+   * - R5
+     - The low-power revision's timing model put the early clock-to-output of ``dram_wr_data_last`` 230 ps ahead of its layout, against 118 ps on the earlier databases.
+     - minor
+     - Cause: the layout tool's timing session times a gate's inputs as switching together by default, which on the last gate before ``dram_wr_data_last`` (a ``nor2b_1`` whose inputs are bits of one counter) gives an early arc 230 ps ahead of the layout's own timing, while sign-off's timer and the session that times the layout for the check did not. Both views sessions now time the inputs apart, as sign-off does (tools/views_timer.tcl). The early arc then agreed within 1 ps at every corner on the low-power database. The arc is on the safe side for the chip either way, since an early arc enters only hold checks.
+     - ``make views-check`` on every database (models within 15 ps).

@@ -162,6 +162,13 @@ Software that uses ECO 1 writes KEEP_ISOLATED (0x030) with bit p set to keep the
 Low-power revision (release 1.2)
 --------------------------------
 
-Release 1.2 adds the low-power revision, final_lp: ECO 1's function with register clock gating, laid out anew in the base revision's floorplan with spare islands (Humpback-tr specification, Low-power revision). It is a drop-in for ECO 1's slot. Outline, pins, pin order, SRAM places and supply straps are the base revision's, which sign-off's frozen check compares. ``make views`` builds its views into ``build/views/final_lp``, and ``make views-check`` compares its abstract with the final revision's. In release-3 both passed on the released layout: the abstract equals the final revision's line for line, and the timing models agree with the layout within 15 ps on every setup and hold arc. The clock-to-output arcs of ``dram_rd_rsp_ready`` and ``dram_wr_data_last`` differ more than on ECO 1, the model earlier than the layout by up to 230 ps at the slow corner (129 ps typical, 82 ps fast), so a chip that times hold against the model is on the safe side by that much and its setup on those outputs is pessimistic by up to 99 ps. Ports, registers and software behaviour are ECO 1's, cycle for cycle.
+Release 1.2 adds the low-power revision, final_lp: ECO 1's function with register clock gating, laid out anew in the base revision's floorplan with spare islands (Humpback-tr specification, Low-power revision). It is a drop-in for ECO 1's slot. Outline, pins, pin order, SRAM places and supply straps are the base revision's, which sign-off's frozen check compares. ``make views`` builds its views into ``build/views/final_lp``, and ``make views-check`` compares its abstract with the final revision's. In release-3 both passed on the released layout: the abstract equals the final revision's line for line, and the timing models agree with the layout within 15 ps on every setup and hold arc. In release-3 the early clock-to-output arcs of ``dram_rd_rsp_ready`` and ``dram_wr_data_last`` came out earlier in the model than in the layout, by up to 230 ps at the slow corner (129 ps typical, 82 ps fast), because the model's session timed the inputs of their last gate, bits of one counter, as switching together. Both views sessions now time them apart, as sign-off does, and the low-power revision's models then agree with its layout within 2.4 ps on every clock-to-output arc. Ports, registers and software behaviour are ECO 1's, cycle for cycle.
 
 The chip sees a different clock load: 1,535 clock gates and 1,323 free flip-flops hang on the ``clk`` tree in place of about 8,200 flip-flops, so the tree has 762 buffers against ECO 1's 1,373. Insertion delay is 1.815 ns and skew 0.529 ns over every ``clk`` sink at the slow corner (run l02). Power over the streaming window is 63.33 mW, and 56.90 mW over the whole workload, against ECO 1's 88.32 mW and 82.2 mW, and the static drop is 0.149% at the same feed points. Scan is unchanged for the tester: eight chains, ``scan_en`` opens every gate in shift, and chain 7 starts with the ``hclk`` flip-flops behind the lockup latch.
+
+Speed grade (final_fast)
+------------------------
+
+The speed grade is the low-power revision's function closed at a ``clk`` period of 7.407 ns (135 MHz), in a new layout of the same slot (Humpback-tr specification, Speed grade). Outline, pins, pin order, SRAM places and supply straps are the base revision's, and its abstract must equal the final revision's. The port budgets are unchanged in nanoseconds (VLD 3.4 ns, VLC 3.8 ns, DRAM 4.6 ns each way, AHB-Lite 5.3 ns of its 13.333 ns), so a chip that moves its engines to 135 MHz keeps its wiring budgets, and the reset and register crossing bounds are 7.0 ns. Its constraints are constraints/humpback_tr_final_fast.func.sdc and .shift.sdc, and ``make views`` writes them with the views into ``build/views/final_fast``. Ports, registers and software behaviour are the low-power revision's, cycle for cycle.
+
+The matrix store's clock pin is reached before some of its capture registers on purpose, and some capture registers sit a buffer below their leaves, so the ``clk`` tree is not balanced there. The skew over every ``clk`` sink is 0.504 ns at slow, within the 0.6 ns limit, and insertion is 1.877 ns (run t05). A chip that balances its own flip-flops against this block should use the block's timing models, which carry the latency of each port's register.

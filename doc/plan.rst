@@ -557,3 +557,21 @@ Power
 ~~~~~
 
 Sign-off's power check with the window gives 63.33 mW, against 88.32 mW for ECO 1 over the same window and a goal of 66.2 mW. The flip-flops fall from 43.88 to 19.53 mW, the clock tree with its gates from 15.66 to 15.22 mW, logic from 13.81 to 13.61 mW, and the SRAMs stay at 14.97 mW. Over the whole workload run the revision draws 56.90 mW. Run l02 gives the figures by unit and the clock tree's buffers and levels.
+
+Speed grade
+-----------
+
+The speed grade (final_fast) is the low-power revision closed at a core clock of 7.407 ns (135 MHz), for the rate-shaper ASIC's next version, as a drop-in for the same slot. Its function, registers and ports are the low-power revision's, cycle for cycle, and ECO 1's bench and cases run on it unchanged, at the new period. Every target of the block holds at 7.407 ns. The port budgets stay in nanoseconds, since they come from the chip's wiring and the neighbours (VLD 3.4 ns, VLC 3.8 ns, DRAM 4.6 ns each way, AHB-Lite 5.3 ns of its 13.333 ns), and the resets and the register crossing are bounded at 7.0 ns, under one core period. Its constraints are the revision's own files (constraints/humpback_tr_final_fast.*), by mode as in the other revisions.
+
+The speed grade changes no RTL. The plan's steps for the tile's multipliers (a sized operand fan-out, a faster final adder, a recoded matrix operand, and a second stage only if those fail) and for the requantizer's divider were held back until the placed paths showed a need. The multiplier path missed by 0.543 ns after placement, 37 cells deep, with each operand bit driving its partial products through a ``buf_2`` and an ``inv_1`` into 119 fF, and timing repair sized that fan-out and closed it. The layout kept it closed with repair margins alone (runs t01 to t05), so eco/final_fast.patch does not exist and the revision's sources are the low-power revision's. The bench's block_cycles stays 192.55, and the latency from a block's last product to its first requantized level stays 9 cycles, against the limit of 11.
+
+Timing at 7.407 ns
+~~~~~~~~~~~~~~~~~~
+
+The matrix store sets how fast this floorplan goes. Its clock-to-output is 6.42 ns at the slow corner at the lightest load, 6.77 ns with the 5% derate, and with 0.25 ns of uncertainty and the capture flip-flop's setup of about 0.32 ns it leaves nothing for the wire with a balanced tree. At the first clock tree at 7.407 ns it missed by 0.053 ns on 35 of its 64 capture registers (run t01). Its clock pin is therefore reached ahead of its capture registers. As for every SRAM (Low-power revision, Gates in the layout), the pin gets a copy of a tree buffer that drives it alone, but here the copy may come from any buffer of the ungated tree, and it is aimed 0.2 ns ahead of the earliest capture register (``LAYOUT_SRAM_ADVANCE``). The tree spreads the capture registers over 17 leaves, so the offset must hold against the earliest of them, not their median. The pin cannot come much earlier than the nearest tree buffers allow, and routing can take the offset back: in the signed-off layout an upper net of the tree extracted at twice its estimate. The last hold repair, timed with sign-off's extraction of the spare-cell database, therefore gives each capture register with less than 0.1 ns of setup a later clock, on a ``buf_1`` of its own under its clock net. Those registers are among the earliest sinks, so the skew over every sink does not grow. The earlier store clock takes time from the store's address, data and enables, whose setup is timed like any other path, and gives its hold as much.
+
+The other paths closed by repair with margin. The repairs after placement, after the tree and at global routing aim past the period by a clock uncertainty on the capture flip-flops' clock pins in the flow's constraints alone: 0.1 ns on every path, 0.7 ns on paths into the requantizer and the register block, which must keep 0.6 ns for later changes on the spare islands, and 0.6 ns on paths into the tile's products and sums, which lost 0.34 ns to 0.6 ns from the tree to the routed layout (runs t01 and t03). The register crossing is bounded at 6.4 ns in the flow's constraints, 0.6 ns under sign-off's bound, since a clock uncertainty does not reach a path bounded by set_max_delay. The buffers that the flow puts at the ports are held from timing repair, which at this period had removed three of them. Sign-off's constraints carry none of these margins.
+
+Spare islands are added as in the low-power revision, except that a copy of a leaf buffer that clocks an island hangs below the leaf, not on the leaf's parent. A copy on a parent 330 um away put a spare flip-flop 0.3 ns after every register (run t05).
+
+Hold is repaired as in the low-power revision, last on sign-off's extraction of the spare-cell database. The flow's hold repair on global routes misses a few SRAM inputs because its wire estimate charges Metal3 at 0.183 fF/um, while the long data wires in the channel between the intermediate store's two SRAMs, with few neighbours, extract at about 0.096 fF/um. Their data delay is overstated by 0.04 ns to 0.12 ns at the fast corner, so hold there looks better on global routes than after routing, by about the 0.11 ns that the low-power revision missed by before its last repair.

@@ -34,3 +34,8 @@ release-3 final,sign-off,0.59,0.00,0.03,,0,1061063
 release-3 final_spares,sign-off,0.58,0.00,0.02,,0,1075564
 release-3 final_eco1,sign-off,0.58,0.00,0.02,,0,1075564
 release-3 final_lp,sign-off,0.73,0.00,0.09,,0,1012513
+t01,clock tree (final_lp RTL at 7.407 ns),-0.053,,,,,
+t02 final_fast,sign-off partial,0.14,0.00,0.09,,,
+t03 final_fast,sign-off partial,0.00,0.00,0.10,,,
+t04 final_fast,sign-off partial,-0.08,,,,,
+t05 final_fast,sign-off,0.07,0.00,0.08,,0,1027460

@@ -1,42 +1,45 @@
 # humpback-tr
 
-Humpback-tr is one transrater engine of a headend rate-shaper ASIC. It requantizes the DCT levels of two interleaved SD MPEG-2 programs to new quantiser scales and compensates the drift that requantization causes in the coefficient domain: for every inter block, a tile of sixteen 16 x 16 multipliers predicts the error that the decoder will see from the up to four reference error blocks that the motion vector's window overlaps. It is a flat hard block in IHP SG13G2 at 118 MHz with nine SRAMs, delivered in two revisions, base and final, that share one outline, one pin placement and one SRAM placement. The final revision adds per-position offset tables and zeroes isolated levels of magnitude one. Release 1.1 adds spare cells to the final revision's layout and, in metal on those spares, ECO 1, which lets software keep the isolated levels of each program (register KEEP_ISOLATED). The base revision has no spare cells. Release 1.2 adds the low-power revision, final_lp: ECO 1 with register clock gating, laid out anew in the same slot with spare cells, which draws 63.33 mW while the engine streams against ECO 1's 88.32 mW.
+Humpback-tr is one transrater engine of a headend rate-shaper ASIC. It requantizes the DCT levels of two interleaved SD MPEG-2 programs to new quantiser scales and compensates the drift that requantization causes in the coefficient domain: for every inter block, a tile of sixteen 16 x 16 multipliers predicts the error that the decoder will see from the up to four reference error blocks that the motion vector's window overlaps. It is a flat hard block in IHP SG13G2 at 118 MHz with nine SRAMs, delivered in two revisions, base and final, that share one outline, one pin placement and one SRAM placement. The final revision adds per-position offset tables and zeroes isolated levels of magnitude one. Release 1.1 adds spare cells to the final revision's layout and, in metal on those spares, ECO 1, which lets software keep the isolated levels of each program (register KEEP_ISOLATED). The base revision has no spare cells. Release 1.2 adds the low-power revision, final_lp: ECO 1 with register clock gating, laid out anew in the same slot with spare cells, which draws 63.33 mW while the engine streams against ECO 1's 88.32 mW. The speed grade final_fast, the candidate for release 1.3, is the low-power revision closed at 135 MHz (7.407 ns) in a new layout of the same slot, with no RTL change.
 
 ![The low-power revision: SRAMs in blue, requantizer region in orange, other cells in grey, spare cells in green](doc/floorplan_final_lp.png)
 
-The specification, the interface, the integration notes and the design review are in doc/ (doc/floorplan_base.png, doc/floorplan_final.png, doc/floorplan_final_spares.png and doc/floorplan_final_eco1.png show the other databases the same way, with the spares that ECO 1 uses in magenta). runs/ holds the table of runs (runs/runs.csv) and a record of each run that decided something.
+The specification, the interface, the integration notes and the design review are in doc/ (doc/floorplan_base.png, doc/floorplan_final.png, doc/floorplan_final_spares.png, doc/floorplan_final_eco1.png and doc/floorplan_final_fast.png show the other databases the same way, with the spares that ECO 1 uses in magenta). runs/ holds the table of runs (runs/runs.csv) and a record of each run that decided something.
 
 ## Targets and results
 
-Figures come from the release run of release 1.2 recorded in runs/release-3.rst (`make signoff` with the release bars, clean checkout of commit 6919299), unless the row names another run. Base, final, spares and ECO 1 equal their release 1.1 figures (runs/release-2.rst, commit 1aada7c), and the low-power revision's equal those of its sign-off run l02 in the work checkout (commit 475edf1). "spares" is the final revision's layout with spare cells (run e02), "ECO 1" the metal-only change made on it (run e03), and "low power" the low-power revision (runs l01 and l02).
+Figures come from the release run of release 1.2 recorded in runs/release-3.rst (`make signoff` with the release bars, clean checkout of commit 6919299), unless the row names another run. Base, final, spares and ECO 1 equal their release 1.1 figures (runs/release-2.rst, commit 1aada7c), and the low-power revision's equal those of its sign-off run l02 in the work checkout (commit 475edf1). "spares" is the final revision's layout with spare cells (run e02), "ECO 1" the metal-only change made on it (run e03), and "low power" the low-power revision (runs l01 and l02). "135 MHz" is the speed grade's sign-off run t05 in the work checkout (commit 840d271), which is not a release run.
 
-| target | limit | base | final | spares | ECO 1 | low power |
-| --- | --- | --- | --- | --- | --- | --- |
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | 8.474 ns | +0.70 ns | +0.59 ns | +0.58 ns | +0.58 ns | +0.73 ns |
-| hold, every mode, slow, typical and fast | 0 ns | +0.04 ns (shift, fast) | +0.03 ns (fast) | +0.02 ns (fast) | +0.02 ns (fast) | +0.09 ns (fast) |
-| scan shift at 25 MHz, setup | 40 ns | +3.81 ns | +3.11 ns | +3.03 ns | +3.03 ns | +2.95 ns |
-| port budgets, HCLK crossing and reset bounds | as specified | sdc, constrained and exceptions pass | pass | pass | pass | pass |
-| clk insertion delay, all sinks with SRAM clock pins and spares, slow corner (own check) | 2.7 ns | 1.777 ns | 1.815 ns | 1.812 ns | 1.812 ns | 1.815 ns |
-| clk skew, same sinks, worst corner (own check) | 0.6 ns | 0.309 ns | 0.395 ns | 0.391 ns | 0.391 ns | 0.529 ns |
-| static IR drop per rail, fed at the TopMetal2 crossings, with sign-off's power (the whole workload run; for low power the window) | 2% | 0.074% (76.5 mW) | 0.074% (81.4 mW) | 0.125% (82.2 mW) | 0.125% (82.2 mW) | 0.149% (63.33 mW) |
-| sustained rate, cycles per block (bench run workload) | 242.8 | 192.54 | 192.55 | 192.55 | 192.55 | 192.55 |
-| last product to first requantized level (asserted in the bench) | 8 / 11 cycles | 6 | 9 | 9 | 9 | 9 |
-| outline, die area | 3:2, 50% of the base netlist; 2,824,000 to 2,825,000 um2 | 2058.3 x 1372.2 um, 2,824,399 um2, 49.86% at synthesis | the same outline, 53.92% at synthesis | the same outline | the same outline | the same outline |
-| utilization of the free core on the final DEF (own floorplan check) | 45% to 60% | 53.81% | 58.44% | 59.24% | 59.24% | 55.77% |
-| frozen against the previous database (sign-off) | as listed | - | ports, pins, pin order, outline of the base | placement, ports, pins, pin order, outline of the final | base layers, ports, pins, pin order, outline, TopVia1 to TopMetal2 of the spares | ports, pins, pin order, outline of the base |
-| pins, macro orientation, routing layers, scan chains (own checks) | as specified | pass, chains 935/934 | pass, chains 1,027/1,026 | pass, chains 1,030 to 1,050 | pass, chains 1,030 to 1,050 | pass, chains 1,032 to 1,041 |
-| spare cells | - | none | none | 49 islands, 954 cells, 1.82 nF of decoupling cells | 25 spares used, 56 nets rerouted (goal 60) | 46 islands, 918 cells, 2.02 nF of decoupling cells |
-| masks changed against the previous database | - | - | all | all | Metal1 to Metal5, Via1 to Via4 | all |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
-| coverage, lines and branches | 90% | 99.1%, 98.7% | 99.1%, 98.8% | 99.1%, 98.8% | 99.1%, 98.8% | 98.9%, 98.6% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 20 of 20 |
-| cells (synthesized; planned about 29,000, ceiling 58,000) | 58,000 | 54,032 | 57,720 | 57,720 | 57,705 | 45,527 |
-| power over the whole workload run, reset and the matrix store's load included (sign-off) | - | 76.5 mW | 81.4 mW | 82.2 mW | 82.2 mW | 56.90 mW (run l02, measurement only) |
-| power over 200 to 1,300 us of the workload run, where the engine streams (sign-off) | low power: 66.2 mW | - | - | - | 88.32 mW (run l02's table) | 63.33 mW, 28.3% below ECO 1 |
+| target | limit | base | final | spares | ECO 1 | low power | 135 MHz |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | 8.474 ns (135 MHz: 7.407 ns) | +0.70 ns | +0.59 ns | +0.58 ns | +0.58 ns | +0.73 ns | +0.07 ns at 7.407 ns |
+| hold, every mode, slow, typical and fast | 0 ns | +0.04 ns (shift, fast) | +0.03 ns (fast) | +0.02 ns (fast) | +0.02 ns (fast) | +0.09 ns (fast) | +0.08 ns (fast) |
+| scan shift at 25 MHz, setup | 40 ns | +3.81 ns | +3.11 ns | +3.03 ns | +3.03 ns | +2.95 ns | +2.24 ns |
+| port budgets, HCLK crossing and reset bounds | as specified | sdc, constrained and exceptions pass | pass | pass | pass | pass | pass, bounds 7.0 ns |
+| clk insertion delay, all sinks with SRAM clock pins and spares, slow corner (own check) | 2.7 ns | 1.777 ns | 1.815 ns | 1.812 ns | 1.812 ns | 1.815 ns | 1.877 ns |
+| clk skew, same sinks, worst corner (own check) | 0.6 ns | 0.309 ns | 0.395 ns | 0.391 ns | 0.391 ns | 0.529 ns | 0.504 ns |
+| static IR drop per rail, fed at the TopMetal2 crossings, with sign-off's power (the whole workload run; for low power the window) | 2% | 0.074% (76.5 mW) | 0.074% (81.4 mW) | 0.125% (82.2 mW) | 0.125% (82.2 mW) | 0.149% (63.33 mW) | 0.245% (74.38 mW) |
+| sustained rate, cycles per block (bench run workload) | 242.8 | 192.54 | 192.55 | 192.55 | 192.55 | 192.55 | 192.55 |
+| last product to first requantized level (asserted in the bench) | 8 / 11 cycles | 6 | 9 | 9 | 9 | 9 | 9 |
+| outline, die area | 3:2, 50% of the base netlist; 2,824,000 to 2,825,000 um2 | 2058.3 x 1372.2 um, 2,824,399 um2, 49.86% at synthesis | the same outline, 53.92% at synthesis | the same outline | the same outline | the same outline | the same outline |
+| utilization of the free core on the final DEF (own floorplan check) | 45% to 60% | 53.81% | 58.44% | 59.24% | 59.24% | 55.77% | 56.59% |
+| frozen against the previous database (sign-off) | as listed | - | ports, pins, pin order, outline of the base | placement, ports, pins, pin order, outline of the final | base layers, ports, pins, pin order, outline, TopVia1 to TopMetal2 of the spares | ports, pins, pin order, outline of the base | ports, pins, pin order, outline of the base |
+| pins, macro orientation, routing layers, scan chains (own checks) | as specified | pass, chains 935/934 | pass, chains 1,027/1,026 | pass, chains 1,030 to 1,050 | pass, chains 1,030 to 1,050 | pass, chains 1,032 to 1,041 | pass, chains 1,032 to 1,041 |
+| spare cells | - | none | none | 49 islands, 954 cells, 1.82 nF of decoupling cells | 25 spares used, 56 nets rerouted (goal 60) | 46 islands, 918 cells, 2.02 nF of decoupling cells | 46 islands, 919 cells |
+| masks changed against the previous database | - | - | all | all | Metal1 to Metal5, Via1 to Via4 | all | all |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
+| coverage, lines and branches | 90% | 99.1%, 98.7% | 99.1%, 98.8% | 99.1%, 98.8% | 99.1%, 98.8% | 98.9%, 98.6% | 98.9%, 98.6% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| cells (synthesized; planned about 29,000, ceiling 58,000) | 58,000 | 54,032 | 57,720 | 57,720 | 57,705 | 45,527 | 45,879 |
+| power over the whole workload run, reset and the matrix store's load included (sign-off) | - | 76.5 mW | 81.4 mW | 82.2 mW | 82.2 mW | 56.90 mW (run l02, measurement only) | - |
+| power over 200 to 1,300 us of the workload run, where the engine streams (sign-off) | low power: 66.2 mW | - | - | - | 88.32 mW (run l02's table) | 63.33 mW, 28.3% below ECO 1 | - |
+| power over 200 to 1,120 us of the workload run at 7.407 ns, where the engine streams (sign-off) | 135 MHz: 78.0 mW | - | - | - | - | 72.45 mW scaled to 135 MHz | 74.38 mW |
 
 The block is flat, so no flat timing across a hierarchy applies.
 
 ## Status
+
+**Release 1.3 is not made.** Its candidate, the speed grade final_fast, was laid out and signed off in the work checkout (runs t01 to t05, commit 840d271). `make REVISION=final_fast signoff-revision SIGNOFF_ARGS="--record -j 7"` passed 29 checks and every own check, and failed gatesim on one bench run: the resets run from the all-ones start fails on the synthesized and the final netlist alike, in the random start before the first reset (signoff/pending, with what is known of its cause), so final_fast's verdict is SIGNOFF OPEN, not PASS. Its setup is +0.072 ns on the matrix store's read, held by a clock offset and late capture clocks; hold +0.081 ns; power 74.38 mW over the window against 78.0 mW; region slack 0.638 ns; skew 0.504 ns; no RTL change. The release run from a clean checkout, which must rebuild and sign off all six configurations with the release bars, was not started: by the peaks measured so far and the 85% memory bound it needs several batches of one to two hours each. The released layouts were not rebuilt with this session's flow scripts, whose changes for the speed grade sit behind settings that only final_fast uses (the spare stage's new reset search runs only where the old one would stop). The views of final_fast were built and checked in the work checkout (below); those of final, the spare-cell database and ECO 1 were not rebuilt with the views' new timer setting.
 
 **Release 1.2** is commit 6919299, with the commit that records it (36da7e4). From a fresh clone of 6919299 with an empty HOME and an empty build folder, `make signoff SIGNOFF_ARGS="--release -j 3"` built all five configurations, each DEF byte for byte the work checkout's, and gave SIGNOFF PASS for each with the release bars, nothing open, and every own check of each passed, in 183 minutes (runs/release-3.rst). In the same clone `make views` and `make views-check` passed for all five databases: the low-power revision's abstract equals the final revision's, and its timing models agree with its layout within 15 ps on every setup and hold arc. The low-power revision (final_lp) draws 63.33 mW over the streaming window against the goal of 66.2 mW and meets every target of the block. Base, final, the spare-cell database and ECO 1 are release 1.1's, rebuilt byte for byte by the same make. The five sign-off runs side by side came within 575 MB of the machine's 47 GB, and an earlier attempt lost one sign-off process to the kernel's memory limit; on a smaller machine, sign off in batches with `SIGNOFF_REVISIONS`.
 
@@ -57,7 +60,7 @@ The spare-cell database is made by a scripted stage on the final revision's rout
 - The isolated-level rule is read as the specification's Final revision section states: the position test uses the coefficient's zigzag position in both scans, and the three neighbours on each side are the levels before and after it in the block's transmission order (zigzag order only for zigzag-scanned blocks). This is the specification's reading of the requirement, chosen because the requirement budgets three cycles for a three-level look-ahead; it has not been confirmed by the requirement's owner.
 - Mutant survivors that no test reaches: bit 0 of the error saturation compare (flipping it never crosses the 511/512 boundary, checked over all 16,384 values), fetch idle's write-queue term (redundant: a k-induction proof over fetch shows that queued write data implies a counted drain), the bottom-right written flag set early (base only: the flag is always set 29 cycles before its first read), and the clock gate's test enable inverted (only the tile's clock gating changes). Each got a port-visible test, which catches a nearby faulty copy but cannot catch the equivalent mutant.
 - Equivalence of the final netlists with the RTL rests on proof for all but 460 of about 27,000 compare points; those 460, most of them in the dequantizer's step products, rest on 20,000 random cycles.
-- The timing models are checked against the layout's own port timing at each corner within 15 ps (`make views-check`); the tolerance was widened from 10 ps after the final layout's AHB-Lite setup arcs differed by up to 12.5 ps. Arcs on the safe side beyond that, on `dram_rd_rsp_ready` and `dram_wr_data_last`, are listed by the check and allowed up to 250 ps: up to 118 ps on the earlier databases, and up to 230 ps on the low-power revision at the slow corner (clock-to-output early of `dram_wr_data_last`, the model earlier than the layout), which leaves 20 ps to the check's bound (runs/release-3.rst). The comparison leaves out clock-tree latency, minimum period and pulse width, pin capacitances and limits, and scan shift mode.
+- The timing models are checked against the layout's own port timing at each corner within 15 ps (`make views-check`); the tolerance was widened from 10 ps after the final layout's AHB-Lite setup arcs differed by up to 12.5 ps. Arcs on the safe side beyond that are listed by the check and allowed up to 250 ps. Up to release 1.2 the early clock-to-output arcs of `dram_rd_rsp_ready` and `dram_wr_data_last` were up to 230 ps ahead of the layout, because the model's session timed the inputs of their last gate as switching together; both views sessions now time them apart as sign-off does (tools/views_timer.tcl), and the low-power revision's models then agreed within 2.4 ps. The comparison leaves out clock-tree latency, minimum period and pulse width, pin capacitances and limits, and scan shift mode.
 - The LEF abstract keeps the layout tool's full obstructions on Metal1 to Metal5, which overlap the edge pins. `make views-check` routes a port to each of the 454 signal pins of each revision's abstract with the layout tool's router, with the platform's tracks and with the block's own, and needs every net routed and no violation; every database passed on the views built in release-3. A router that does not enter a pin through the obstruction at the block's edge was not tried, and the abstract has no cut-outs around the pins.
 - An AHB-Lite transfer in the first cycle after `rst_n` ends gets ERROR, as specified; from the 8th `hclk` cycle it completes, and between the two either outcome is allowed.
 - ECO 1 changes nine masks. A net that only gains a pin keeps its wire, but the router still moved the `dequant` program register's Metal5 wire, which has no buffered copy to tap, and one tie net's; neighbouring nets on Metal1 to Metal4 may move aside. Holding every other wire as special wiring was tried and failed (the design review's E8). Only TopVia1 to TopMetal2 and the base layers are held by the frozen check.
@@ -69,13 +72,19 @@ The spare-cell database is made by a scripted stage on the final revision's rout
 - The low-power revision gives each clock gate at most four flip-flops where the design review's L2 allows eight, because eight, spread along the data path by placement, broke the clock-pin slew limit of 150 ps at the typical corner without a buffer under the gate. The 1,535 gates (1,463 from synthesis, 72 copies made by place) cost more clock power than eight a gate would; the goal is met with 2.9 mW to spare.
 - Synthesis's own clock-gate inference was tried on ECO 1's RTL and gated 201 of 8,214 register bits; why it left the rest was not settled, and the gates are written in RTL instead.
 - The gates also open while `rst_n` is low, which a pure enable would not do, so that a simulation that starts in reset sets the gated registers; the asynchronous reset holds them in hardware either way.
-- The low-power layout's last hold repair reads sign-off's extraction of the spare-cell database (`make hold-eco-extract`), so `make layouts` runs that sign-off check as a build step. After detailed routing, up to ten paths into the intermediate store had missed hold at the fast corner by up to 0.11 ns although the flow repairs hold on global routes with 0.1 ns of margin; why the global-route estimate of those SRAM clock paths was that far off was not found.
+- The low-power layout's last hold repair reads sign-off's extraction of the spare-cell database (`make hold-eco-extract`), so `make layouts` runs that sign-off check as a build step. After detailed routing, up to ten paths into the intermediate store had missed hold at the fast corner by up to 0.11 ns although the flow repairs hold on global routes with 0.1 ns of margin; the cause is the global-route estimate, which charges Metal3 at 0.183 fF/um where the long data wires between the intermediate store's SRAMs extract at about 0.096 fF/um, so their data delay and hold looked up to 0.12 ns better before routing (the design review's R4).
 - The low-power bench runs in sign-off's simulator take about 2.5 to 4 minutes (167 s in run l02) against a budget of 40 s, because of the gated clocks, which makes its gate-level and mutant runs slow.
 - The low-power spare-cell database has 46 islands, 28 of them in the requantizer region, against 49 and 32 in ECO 1's, because the region is narrower for the smaller netlist.
-- `make signoff` runs the five sign-off runs side by side. In release-3 they left 575 MB of the machine's 47 GB at the lowest point sampled, and the earlier release attempt on the candidate 3e20ba5, at 4 threads a run, lost one sign-off process to the kernel's memory limit. Batches by `SIGNOFF_REVISIONS` would need less memory; that was not tried.
+- The five sign-off runs side by side left 575 MB of the machine's 47 GB in release-3, and the earlier release attempt on the candidate 3e20ba5, at 4 threads a run, lost one sign-off process to the kernel's memory limit. `make signoff` therefore runs them in batches: the peaks in runs/signoff_memory.csv, measured at the same `-j` (run memory-1), add up to at most 85% of the machine's memory in each batch, and a configuration without a measured peak stops it. The speed grade's figure (final_fast) is the low-power revision's plus 10% until a run of its own measures it. Peaks are sampled every 2 s, so a shorter spike can be missed, and the 15% left over also serves the page cache and any other work on the machine.
 - The clock skew of the low-power revision is 0.529 ns at slow (own check, l02), within the 0.6 ns limit but closer to it than ECO 1's 0.391 ns.
 
-signoff/pending has no open item.
+- The speed grade's resets bench run fails from the all-ones start at gate level (signoff/pending); that the bench's one-nanosecond window between its random inputs and the reset is the cause was read from the bench and not shown by a run.
+- The speed grade's matrix store read keeps +0.072 ns at slow. The store's clock pin could not come earlier than the nearest tree buffers allow, and routing took the planned offset back (an upper tree net extracted at 0.260 pF against 0.118 pF estimated), so the last hold repair gives 26 capture registers a later clock; the flow's own estimate of the offset was 0.15 ns off from sign-off's.
+- The speed grade's clock tree has 0.504 ns of skew at slow, with spare flip-flops as its earliest and latest sinks; three of its five layouts failed the 0.6 ns limit or came within 0.03 ns of it through the spare islands' clock copies (runs t02 and t05).
+- The speed grade's flow keeps repair margins in its own constraints (0.1 ns everywhere, 0.7 ns into the requantizer and register block, 0.6 ns into the tile's products and sums, the register crossing at 6.4 ns), which sign-off does not see; the requantizer's worst path out of the region keeps 0.638 ns against the 0.6 ns reserve.
+- runs/signoff_memory.csv holds measured peaks for base (11,474 MB) and final_lp (13,722 MB) at 3 threads and final_fast (18,225 MB) at 7; the peaks of final, the spare-cell database and ECO 1 were still being measured when the session ended, so `make signoff` stops until they are listed (by design, it does not guess).
+
+signoff/pending holds one open item, the speed grade's resets run from the all-ones start.
 
 ## Building and testing
 
@@ -83,16 +92,18 @@ The project needs the installed tools named in tools/README.rst, which also says
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the model's tests and the unit benches, lock, design, bench, coverage and mutants of the base and lock, design and bench of the final revision, of ECO 1 and of the low-power revision in sign-off, the low-power bench comparison with ECO 1's, synthesis, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF and the floorplan check |
+| `make ci` | the test command, up to four steps side by side with their logs in build/ci: the model's tests and the unit benches, lock, design, bench, coverage and mutants of the base and lock, design and bench of the final revision, of ECO 1, of the low-power revision and of the speed grade (final_fast) in sign-off, the bench comparisons of the last two with ECO 1's, synthesis, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF and the floorplan check |
 | `make model` | the reference model's tests, both revisions |
 | `make sim`, `make final-sim`, `make final_eco1-sim`, `make unit` | every bench run of a revision in the four-state simulator; the unit benches |
 | `make synth`, `make place`, `make layout` | synthesis, the flow to placement, the flow to GDS |
-| `make layouts`, `make signoff` | all five databases from a clean checkout to GDS, each later one from the database before it; then the five whole sign-off runs side by side and every own check of each |
+| `make layouts`, `make signoff` | all six configurations' databases from a clean checkout to GDS, each later one from the database before it; then the whole sign-off runs in batches that fit the machine's memory, the runs of a batch side by side, and every own check of each |
 | `make REVISION=final_spares layout`, `make REVISION=final_eco1 synth layout` | the spare-cell database, and ECO 1 on it |
 | `make REVISION=final_eco1 eco-slack` | slack of the paths that ECO 1 changes, at the slow and fast corners |
 | `make REVISION=final_lp_full layout`, `make REVISION=final_lp_spares layout`, `make REVISION=final_lp synth layout` | the low-power revision's full layout, its spare cells, and its last hold repair |
 | `make REVISION=final_lp region-slack`, `path-report`, `final_lp-activity` | setup slack through the requantizer and the register block, the worst DRAM input paths, and each gated register's enable activity in the power window |
 | `make REVISION=final_lp_full layout-gating LAYOUT_STAGE=4_cts LAYOUT_STAGE_SDC=4_cts CORNERS=slow` | the gated clock tree before routing, one corner a session |
+| `make REVISION=final_fast_full layout`, `make REVISION=final_fast_spares layout`, `make REVISION=final_fast layout` | the speed grade's full layout, its spare cells, and its last hold repair with late capture clocks |
+| `make REVISION=final_fast_full layout-classes LAYOUT_STAGE=4_1_cts LAYOUT_STAGE_SDC=4_cts PATH_CLASSES_PROPAGATED=1` | the worst setup path of each class of path at a saved stage |
 | `make views`, `make views-check` | the hand-off views of each signed-off layout in build/views, and their checks |
 | `make floorplan-picture` | the picture of a revision's SRAMs, region and cells in doc/ |
 
