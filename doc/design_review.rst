@@ -361,4 +361,4 @@ The plan for the 135 MHz speed grade was reviewed in the same way before any of 
      - The low-power revision's timing model put the early clock-to-output of ``dram_wr_data_last`` 230 ps ahead of its layout, against 118 ps on the earlier databases.
      - minor
      - Cause: the layout tool's timing session times a gate's inputs as switching together by default, which on the last gate before ``dram_wr_data_last`` (a ``nor2b_1`` whose inputs are bits of one counter) gives an early arc 230 ps ahead of the layout's own timing, while sign-off's timer and the session that times the layout for the check did not. Both views sessions now time the inputs apart, as sign-off does (tools/views_timer.tcl). The early arc then agreed within 1 ps at every corner on the low-power database. The arc is on the safe side for the chip either way, since an early arc enters only hold checks.
-     - ``make views-check`` on every database (models within 15 ps).
+     - The low-power revision's models rebuilt with the setting (every clock-to-output arc within 2.4 ps of the layout at each corner). On the speed grade the same check failed two or three AHB-Lite setup arcs at each corner by up to 5.8 ps beyond 15 ps, on the optimistic side, which is open; the views of the other databases were not rebuilt with the setting.

@@ -39,7 +39,7 @@ The block is flat, so no flat timing across a hierarchy applies.
 
 ## Status
 
-**Release 1.3 is not made.** Its candidate, the speed grade final_fast, was laid out and signed off in the work checkout (runs t01 to t05, commit 840d271). `make REVISION=final_fast signoff-revision SIGNOFF_ARGS="--record -j 7"` passed 29 checks and every own check, and failed gatesim on one bench run: the resets run from the all-ones start fails on the synthesized and the final netlist alike, in the random start before the first reset (signoff/pending, with what is known of its cause), so final_fast's verdict is SIGNOFF OPEN, not PASS. Its setup is +0.072 ns on the matrix store's read, held by a clock offset and late capture clocks; hold +0.081 ns; power 74.38 mW over the window against 78.0 mW; region slack 0.638 ns; skew 0.504 ns; no RTL change. The release run from a clean checkout, which must rebuild and sign off all six configurations with the release bars, was not started: by the peaks measured so far and the 85% memory bound it needs several batches of one to two hours each. The released layouts were not rebuilt with this session's flow scripts, whose changes for the speed grade sit behind settings that only final_fast uses (the spare stage's new reset search runs only where the old one would stop). The views of final_fast were built and checked in the work checkout (below); those of final, the spare-cell database and ECO 1 were not rebuilt with the views' new timer setting.
+**Release 1.3 is not made.** Its candidate, the speed grade final_fast, was laid out and signed off in the work checkout (runs t01 to t05, commit 840d271). `make REVISION=final_fast signoff-revision SIGNOFF_ARGS="--record -j 7"` passed 29 checks and every own check, and failed gatesim on one bench run: the resets run from the all-ones start fails on the synthesized and the final netlist alike, in the random start before the first reset (signoff/pending, with what is known of its cause), so final_fast's verdict is SIGNOFF OPEN, not PASS. Its setup is +0.072 ns on the matrix store's read, held by a clock offset and late capture clocks; hold +0.081 ns; power 74.38 mW over the window against 78.0 mW; region slack 0.638 ns; skew 0.504 ns; no RTL change. The release run from a clean checkout, which must rebuild and sign off all six configurations with the release bars, was not started: by the peaks measured so far and the 85% memory bound it needs several batches of one to two hours each. The released layouts were not rebuilt with this session's flow scripts, whose changes for the speed grade sit behind settings that only final_fast uses (the spare stage's new reset search runs only where the old one would stop). In the work checkout `make views-final_fast` built its views: its abstract equals the final revision's, and the chip's router reached all 454 signal pins with both sets of tracks, but its timing models failed the 15 ps check on two or three setup arcs at each corner (`ahb_wdata[17]` and `ahb_wdata[18]`, the model up to 20.8 ps earlier than the layout). The views of final, the spare-cell database and ECO 1 were not rebuilt with the views' new timer setting.
 
 **Release 1.2** is commit 6919299, with the commit that records it (36da7e4). From a fresh clone of 6919299 with an empty HOME and an empty build folder, `make signoff SIGNOFF_ARGS="--release -j 3"` built all five configurations, each DEF byte for byte the work checkout's, and gave SIGNOFF PASS for each with the release bars, nothing open, and every own check of each passed, in 183 minutes (runs/release-3.rst). In the same clone `make views` and `make views-check` passed for all five databases: the low-power revision's abstract equals the final revision's, and its timing models agree with its layout within 15 ps on every setup and hold arc. The low-power revision (final_lp) draws 63.33 mW over the streaming window against the goal of 66.2 mW and meets every target of the block. Base, final, the spare-cell database and ECO 1 are release 1.1's, rebuilt byte for byte by the same make. The five sign-off runs side by side came within 575 MB of the machine's 47 GB, and an earlier attempt lost one sign-off process to the kernel's memory limit; on a smaller machine, sign off in batches with `SIGNOFF_REVISIONS`.
 
@@ -78,6 +78,7 @@ The spare-cell database is made by a scripted stage on the final revision's rout
 - The five sign-off runs side by side left 575 MB of the machine's 47 GB in release-3, and the earlier release attempt on the candidate 3e20ba5, at 4 threads a run, lost one sign-off process to the kernel's memory limit. `make signoff` therefore runs them in batches: the peaks in runs/signoff_memory.csv, measured at the same `-j` (run memory-1), add up to at most 85% of the machine's memory in each batch, and a configuration without a measured peak stops it. The speed grade's figure (final_fast) is the low-power revision's plus 10% until a run of its own measures it. Peaks are sampled every 2 s, so a shorter spike can be missed, and the 15% left over also serves the page cache and any other work on the machine.
 - The clock skew of the low-power revision is 0.529 ns at slow (own check, l02), within the 0.6 ns limit but closer to it than ECO 1's 0.391 ns.
 
+- The speed grade's timing models miss the 15 ps check on the setup arcs of `ahb_wdata[17]` and `ahb_wdata[18]` by up to 5.8 ps at each corner, on the optimistic side (`make views-check-liberty VIEWS_REVISION=final_fast`); the cause was not looked into.
 - The speed grade's resets bench run fails from the all-ones start at gate level (signoff/pending); that the bench's one-nanosecond window between its random inputs and the reset is the cause was read from the bench and not shown by a run.
 - The speed grade's matrix store read keeps +0.072 ns at slow. The store's clock pin could not come earlier than the nearest tree buffers allow, and routing took the planned offset back (an upper tree net extracted at 0.260 pF against 0.118 pF estimated), so the last hold repair gives 26 capture registers a later clock; the flow's own estimate of the offset was 0.15 ns off from sign-off's.
 - The speed grade's clock tree has 0.504 ns of skew at slow, with spare flip-flops as its earliest and latest sinks; three of its five layouts failed the 0.6 ns limit or came within 0.03 ns of it through the spare islands' clock copies (runs t02 and t05).
