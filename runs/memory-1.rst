@@ -25,6 +25,18 @@ The runs used the routed databases already in ``build/layout`` of the work check
      - 2,559
      - 4,793
      - SIGNOFF PASS humpback_tr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   * - final
+     - 12,057
+     - 12,064
+     - 2,111
+     - 5,786
+     - SIGNOFF PASS humpback_tr_final: 31 passed; not applicable: rebuilt, levels, faults
+   * - final_spares
+     - 11,786
+     - 11,785
+     - 4,929
+     - 7,947
+     - SIGNOFF PASS humpback_tr_final_spares: 31 passed; not applicable: rebuilt, levels, faults
    * - final_lp
      - 13,722
      - 13,702
@@ -35,3 +47,7 @@ The runs used the routed databases already in ``build/layout`` of the work check
 Own checks passed after each run. The two samplers read at different instants, so the figures differ by a few MB, and the table in ``runs/signoff_memory.csv`` takes the larger. At the peak the sign-off process itself held about 6 GB and the routing check's timer about 5.6 GB at 3 threads. The own checks after sign-off never came near that.
 
 The low-power revision's run took 8,570 s, most of it after the layout checks: its gate-level bench ended at 7,120 s and its mutants at 8,297 s into sign-off.
+
+ECO 1 (final_eco1) was not measured. Every run's process tree alone came near or above 12 GB, so the runs went one at a time, and there was no time left for the fifth. Until it is measured, ``make signoff`` stops at the packing step::
+
+   signoff batches: FAIL, final_eco1 has no measured peak at -j 3 in runs/signoff_memory.csv

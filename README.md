@@ -83,7 +83,7 @@ The spare-cell database is made by a scripted stage on the final revision's rout
 - The speed grade's matrix store read keeps +0.072 ns at slow. The store's clock pin could not come earlier than the nearest tree buffers allow, and routing took the planned offset back (an upper tree net extracted at 0.260 pF against 0.118 pF estimated), so the last hold repair gives 26 capture registers a later clock; the flow's own estimate of the offset was 0.15 ns off from sign-off's.
 - The speed grade's clock tree has 0.504 ns of skew at slow, with spare flip-flops as its earliest and latest sinks; three of its five layouts failed the 0.6 ns limit or came within 0.03 ns of it through the spare islands' clock copies (runs t02 and t05).
 - The speed grade's flow keeps repair margins in its own constraints (0.1 ns everywhere, 0.7 ns into the requantizer and register block, 0.6 ns into the tile's products and sums, the register crossing at 6.4 ns), which sign-off does not see; the requantizer's worst path out of the region keeps 0.638 ns against the 0.6 ns reserve.
-- runs/signoff_memory.csv holds measured peaks for base (11,474 MB) and final_lp (13,722 MB) at 3 threads and final_fast (18,225 MB) at 7; the peaks of final, the spare-cell database and ECO 1 were still being measured when the session ended, so `make signoff` stops until they are listed (by design, it does not guess).
+- runs/signoff_memory.csv holds measured peaks at 3 threads for base (11,474 MB), final (12,064 MB), the spare-cell database (11,786 MB) and final_lp (13,722 MB), and final_fast (18,225 MB) at 7 (run memory-1, run t05); ECO 1 was not measured, so `make signoff` stops until it is listed (by design, it does not guess).
 
 signoff/pending holds one open item, the speed grade's resets run from the all-ones start.
 
