@@ -222,17 +222,30 @@ check-final-fast:
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) $(CHECK_ARGS) --out build/signoff/early
 
-# Every revision is built, each later one from the routed database before it, and then signed off
-# in batches whose runs go side by side. A batch's peaks, as measured in SIGNOFF_MEMORY, add up to at
-# most 85% of the machine's memory. The own checks run even when sign-off fails, so that one run shows both.
+# Every revision is built, each later one from the routed database before it, in three phases one
+# after another: the base; the final revision, its spare cells and ECO 1; the low-power revision and
+# the speed grade. Each sign-off run starts as soon as the phase that builds its layout has ended and
+# its measured peak (SIGNOFF_MEMORY, at the runs' threads) fits beside what is running, the longest
+# runs first, so that everything running holds at most 85% of the machine's memory; the layouts hold
+# their own measured peak while they run. The own checks run even when sign-off fails, so that one
+# run shows both.
 SIGNOFF_REVISIONS = base final final_spares final_eco1 final_lp final_fast
+SIGNOFF_ORDER = final_fast@lp_fast final_lp@lp_fast final_eco1@final final_spares@final final@final base@base
 SIGNOFF_MEMORY = runs/signoff_memory.csv
+# named apart from MAKE, so that 'make -n signoff' prints the schedule and starts nothing
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
 
-layouts:
+layouts: layouts-base layouts-final layouts-lp-fast
+
+layouts-base:
 	$(MAKE) --no-print-directory REVISION=base synth layout
+
+layouts-final: $(if $(filter layouts,$(MAKECMDGOALS)),layouts-base)
 	$(MAKE) --no-print-directory REVISION=final synth layout
 	$(MAKE) --no-print-directory REVISION=final_spares layout
 	$(MAKE) --no-print-directory REVISION=final_eco1 synth layout
+
+layouts-lp-fast: $(if $(filter layouts,$(MAKECMDGOALS)),layouts-final)
 	$(MAKE) --no-print-directory REVISION=final_lp synth
 	$(MAKE) --no-print-directory REVISION=final_lp_full layout
 	$(MAKE) --no-print-directory REVISION=final_lp_spares layout
@@ -242,20 +255,19 @@ layouts:
 	$(MAKE) --no-print-directory REVISION=final_fast_spares layout
 	$(MAKE) --no-print-directory REVISION=final_fast layout
 
-signoff: layouts
+signoff:
 	@mkdir -p build/checks
-	@batches=$$(python3 scripts/signoff_batches.py --table $(SIGNOFF_MEMORY) --signoff-args="$(SIGNOFF_ARGS)" \
-	  $(SIGNOFF_REVISIONS)) || exit 1; \
-	status=0; while read -r batch; do \
-	  pids=""; for revision in $$batch; do \
-	    $(MAKE) --no-print-directory REVISION=$$revision signoff-revision < /dev/null > build/checks/signoff_$$revision.log 2>&1 & \
-	    pids="$$pids $$!"; \
-	  done; \
-	  for pid in $$pids; do wait $$pid || status=1; done; \
-	done <<< "$$batches"; \
-	for revision in $(SIGNOFF_REVISIONS); do \
-	  echo "== $$revision"; grep -E '^(FAIL|ERROR|SIGNOFF|own checks|== )' build/checks/signoff_$$revision.log; \
+	@python3 scripts/signoff_schedule.py --table $(SIGNOFF_MEMORY) --signoff-args="$(SIGNOFF_ARGS)" \
+	  --layout-threads $(LAYOUT_THREADS) --log-dir build/checks \
+	  --run-command '$(SIGNOFF_MAKE) REVISION={} signoff-revision' \
+	  --phase 'base=$(SIGNOFF_MAKE) layouts-base' --phase 'final=$(SIGNOFF_MAKE) layouts-final' \
+	  --phase 'lp_fast=$(SIGNOFF_MAKE) layouts-lp-fast' $(addprefix --run ,$(SIGNOFF_ORDER)); \
+	status=$$?; for revision in $(SIGNOFF_REVISIONS); do \
+	  echo "== $$revision"; grep -E '^(FAIL|ERROR|SIGNOFF|own checks|signoff peak|== )' build/checks/signoff_$$revision.log; \
 	done; exit $$status
+
+signoff-schedule-selftest:
+	python3 scripts/signoff_schedule_selftest.py
 
 # sign-off's parasitics of the speed grade's spare-cell database, which its hold repair reads
 HOLD_ECO_EXTRACT_FAST = signoff run signoff/humpback_tr_final_fast.toml -D layout=final_fast_spares --only parasitics \
@@ -340,7 +352,7 @@ clock-tree-selftest: $(FINAL_DEF) $(SCAN_CHAINS)
 	else echo "WRONG $$register on the port passed or did not run"; echo "clock tree selftest: FAIL"; exit 1; fi
 
 # continuous integration: every step runs, and the summary counts them
-CI_STEPS = model unit check-function check-final check-final-eco1 check-final-lp check-final-fast synth \
+CI_STEPS = model signoff-schedule-selftest unit check-function check-final check-final-eco1 check-final-lp check-final-fast synth \
   $(if $(PLACED_DEF),place) equiv early $(if $(PLACED_DEF),floorplan-check)
 
 # Up to CI_JOBS steps run side by side, each with its own log and at most CI_THREADS threads in
