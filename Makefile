@@ -88,7 +88,7 @@ else ifeq ($(REVISION),final_fast_full)
   LAYOUT_START := base
   LAYOUT_REGION_ARGS := --region-density 0.60 --region-blockage 0
   LAYOUT_VARIANT_ARGS := LAYOUT_GATE_GROUPS=1 LAYOUT_DRAM_CAPTURE=1 LAYOUT_SRAM_ADVANCE=u_matrix_store.u_matrix.u_macro:0.2 \
-    LAYOUT_KEEP_PORT_BUFFERS=1
+    LAYOUT_KEEP_PORT_BUFFERS=1 LAYOUT_PORT_BUFFERS_AT_PINS=100
 else ifeq ($(REVISION),final_fast_spares)
   DESIGN_JSON := design_final_fast.json
   REVISION_BUILD := build/final_fast_spares

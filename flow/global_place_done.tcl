@@ -23,3 +23,8 @@ if {[info exists ::env(LAYOUT_KEEP_PORT_BUFFERS)]} {
   }
   puts "global_place_done: $held port buffers held from repair"
 }
+
+# the speed grade's input buffers at their pins (flow/port_buffers.tcl)
+if {[info exists ::env(LAYOUT_PORT_BUFFERS_AT_PINS)]} {
+  source [file dirname [info script]]/port_buffers.tcl
+}
