@@ -234,6 +234,8 @@ SIGNOFF_ORDER = final_fast@lp_fast final_lp@lp_fast final_eco1@final final_spare
 SIGNOFF_MEMORY = runs/signoff_memory.csv
 # named apart from MAKE, so that 'make -n signoff' prints the schedule and starts nothing
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
+# what each scheduled run makes; a quick target in its place tries the schedule and the phases alone
+SIGNOFF_RUN_TARGET = signoff-revision
 
 layouts: layouts-base layouts-final layouts-lp-fast
 
@@ -259,7 +261,7 @@ signoff:
 	@mkdir -p build/checks
 	@python3 scripts/signoff_schedule.py --table $(SIGNOFF_MEMORY) --signoff-args="$(SIGNOFF_ARGS)" \
 	  --layout-threads $(LAYOUT_THREADS) --log-dir build/checks \
-	  --run-command '$(SIGNOFF_MAKE) REVISION={} signoff-revision' \
+	  --run-command '$(SIGNOFF_MAKE) REVISION={} $(SIGNOFF_RUN_TARGET)' \
 	  --phase 'base=$(SIGNOFF_MAKE) layouts-base' --phase 'final=$(SIGNOFF_MAKE) layouts-final' \
 	  --phase 'lp_fast=$(SIGNOFF_MAKE) layouts-lp-fast' $(addprefix --run ,$(SIGNOFF_ORDER)); \
 	status=$$?; for revision in $(SIGNOFF_REVISIONS); do \
