@@ -3,5 +3,7 @@ base,3,11474,memory-1,2026-12-24,
 final,3,12064,memory-1,2026-12-24,
 final_spares,3,11786,memory-1,2026-12-24,
 final_lp,3,13722,memory-1,2026-12-24,
-final_fast,3,final_lp + 10%,none,,"Not yet measured. Its layout is about the size of final_lp's (45,500 cells), so final_lp's peak plus a 10% margin stands in until a sign-off run measures it."
-final_fast,7,18225,t05,2026-12-24,
+final_eco1,3,13783,memory-2,2026-12-24,
+final_fast,3,14630,memory-2,2026-12-24,"Measured on the layout of run t06."
+final_fast,7,18225,t05,2026-12-24,"The layout of run t05, before the input buffers moved to their pins (run t06)."
+layouts,8,5929,memory-2,2026-12-24,"make layouts from synthesis to the speed grade's last stage, its process tree sampled by the same code as scripts/peak_memory.py; the peak came in the low-power revision's extraction for its last hold repair."
