@@ -321,12 +321,12 @@ The plan for the 135 MHz speed grade was reviewed in the same way before any of 
      - A register stage in the 16 multipliers, about 700 flip-flops clocked in every cycle of an inter block, costs about 5.8 mW at 135 MHz with its share of the clock tree, more than the 3.55 mW that a goal of 76.0 mW left above equal energy per cycle.
      - serious
      - The multiplier path is shortened inside its stage first, and split only if the placed path still misses. The goal is 78.0 mW. No RTL change was needed: the placed multiplier path missed by 0.543 ns before timing repair and met after it, and repair with margin kept it met after routing, so no flip-flop was added.
-     - Runs t01 to t05 (the multiplier's path and depth at each stage), and sign-off's power check over the window (run t05: 74.38 mW).
+     - Runs t01 to t06 (the multiplier's path and depth at each stage), and sign-off's power check over the window (run t05: 74.38 mW; run t06: 73.72 mW).
    * - S2
      - The matrix store's read has about 0 ns with a balanced tree: 7.407 - 0.25 - 6.80 - 0.29 = +0.07 ns, less the derate on the unshared clock branches.
      - serious
      - The store's clock pin is aimed ahead of its earliest capture register from the first clock-tree run, from any buffer of the ungated tree, with the offset inside the skew limit over every sink. Where sign-off's extraction of the spare-cell database still shows a capture register under 0.1 ns of setup, the last hold repair gives it a later clock on a buffer of its own. The setup of the store's address, data and enables is timed against the earlier clock like any path.
-     - Run t01 (the miss with a balanced tree, -0.053 ns), runs t02 to t05 (the pin's and the registers' arrivals), sign-off's setup at slow and the own clock-tree check (run t05).
+     - Run t01 (the miss with a balanced tree, -0.053 ns), runs t02 to t05 (the pin's and the registers' arrivals), sign-off's setup at slow and the own clock-tree check (run t05; in run t06 the read keeps +0.158 ns without late capture clocks, and the clock-tree check fails through a spare island's clock copy, 0.911 ns of skew, open).
    * - S3
      - An exact latency assertion of 10 after a multiplier stage could be wrong on every inter block, depending on where the count starts.
      - minor
@@ -336,17 +336,17 @@ The plan for the 135 MHz speed grade was reviewed in the same way before any of 
      - The 0.6 ns reserve through the requantizer and the register block is barely larger than ECO 1's worst loss of 0.61 ns.
      - minor
      - Kept at 0.6 ns. The flow's constraints make the repairs aim 0.7 ns past the period on those paths and bound the register crossing 0.6 ns under its limit, since repair alone left the crossing at 0.538 ns (run t03).
-     - ``make REVISION=final_fast region-slack`` on the signed-off database (run t05).
+     - ``make REVISION=final_fast region-slack`` on the signed-off database (run t05: 0.638 ns; run t06: 0.623 ns).
    * - R1
      - Five sign-off runs side by side left 575 MB of 47 GB, an earlier release attempt lost a run to the kernel's memory limit, and six would not fit.
      - serious
-     - Each sign-off run's peak memory is measured (the summed proportional set size of its process tree, sampled every 2 s), kept in runs/signoff_memory.csv with the run that measured it, and ``make signoff`` runs the configurations in batches whose peaks add up to at most 85% of the machine's memory. A configuration without a measured peak stops it.
-     - The measured peaks in runs/signoff_memory.csv (base 11,474 MB and final_lp 13,722 MB at 3 threads, run memory-1; final_fast 18,225 MB at 7, run t05; final, the spare-cell database and ECO 1 not yet measured, so ``make signoff`` stops on them); the batch script's failure on a table without a peak. No release run has used the batches yet.
+     - Each sign-off run's peak memory is measured (the summed proportional set size of its process tree, sampled every 2 s), kept in runs/signoff_memory.csv with the run that measured it, and so is the layouts' peak. ``make signoff`` builds the layouts in three phases and starts each sign-off run as soon as its layout's phase has ended and its peak fits beside what is running, longest runs first, so that all that runs holds at most 85% of the machine's memory (scripts/signoff_schedule.py). A configuration without a measured peak stops it before anything starts.
+     - The measured peaks in runs/signoff_memory.csv: base, final, the spare-cell database and final_lp at 3 threads (run memory-1), ECO 1 and final_fast at 3 threads and the layouts at 8 (run memory-2), so no configuration is estimated. The schedule's self-test in CI (run ci-2), which fails on a faulty copy that ignores the memory bound and on one that starts runs before their layouts; a trial of ``make signoff`` with a quick target in place of each run, in which the held memory stayed at or under 31,498 MB of 41,080 MB (run memory-2). No release run has used the schedule yet.
    * - R2
      - CI took about 28 minutes against the aim of 20, every step in series.
      - moderate
      - Independent CI steps run side by side, each with its own log, output folder and thread count, and the chain from synthesis to the early sign-off keeps its order.
-     - ``bash .ci/run`` in a fresh clone of commit 840d271 with an empty HOME: 12 passed and 0 failed in 1,030 s, on a machine shared with a sign-off run (run ci-1 took 825 s).
+     - ``bash .ci/run`` in a fresh clone of commit 840d271 with an empty HOME: 12 passed and 0 failed in 1,030 s, on a machine shared with a sign-off run (run ci-1 took 825 s); in a fresh clone of commit b7e71c8 with an empty HOME, 13 passed and 0 failed in 923 s (run ci-2), beside two whole sign-off runs at 3 threads each.
    * - R3
      - The low-power revision's run record gave its worst setup and hold figures but not their paths.
      - minor
@@ -361,4 +361,4 @@ The plan for the 135 MHz speed grade was reviewed in the same way before any of 
      - The low-power revision's timing model put the early clock-to-output of ``dram_wr_data_last`` 230 ps ahead of its layout, against 118 ps on the earlier databases.
      - minor
      - Cause: the layout tool's timing session times a gate's inputs as switching together by default, which on the last gate before ``dram_wr_data_last`` (a ``nor2b_1`` whose inputs are bits of one counter) gives an early arc 230 ps ahead of the layout's own timing, while sign-off's timer and the session that times the layout for the check did not. Both views sessions now time the inputs apart, as sign-off does (tools/views_timer.tcl). The early arc then agreed within 1 ps at every corner on the low-power database. The arc is on the safe side for the chip either way, since an early arc enters only hold checks.
-     - The low-power revision's models rebuilt with the setting (every clock-to-output arc within 2.4 ps of the layout at each corner). On the speed grade the same check failed two or three AHB-Lite setup arcs at each corner by up to 5.8 ps beyond 15 ps, on the optimistic side, which is open; the views of the other databases were not rebuilt with the setting.
+     - The low-power revision's models rebuilt with the setting (every clock-to-output arc within 2.4 ps of the layout at each corner). On the speed grade of run t05 the same check failed two or three AHB-Lite setup arcs at each corner, up to 20.8 ps optimistic: those inputs' pins carried about a millimetre of wire to port buffers that placement had put beside their logic, which a lumped pin capacitance does not model. The speed grade now moves such buffers to their pins (run t06), and its models then agree within 11 ps at every corner. The views of base, final, the spare-cell database and ECO 1, rebuilt with the setting, pass, with clock-to-output arcs within 32 ps on the safe side (run views-2).

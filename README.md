@@ -8,24 +8,24 @@ The specification, the interface, the integration notes and the design review ar
 
 ## Targets and results
 
-Figures come from the release run of release 1.2 recorded in runs/release-3.rst (`make signoff` with the release bars, clean checkout of commit 6919299), unless the row names another run. Base, final, spares and ECO 1 equal their release 1.1 figures (runs/release-2.rst, commit 1aada7c), and the low-power revision's equal those of its sign-off run l02 in the work checkout (commit 475edf1). "spares" is the final revision's layout with spare cells (run e02), "ECO 1" the metal-only change made on it (run e03), and "low power" the low-power revision (runs l01 and l02). "135 MHz" is the speed grade's sign-off run t05 in the work checkout (commit 840d271), which is not a release run.
+Figures come from the release run of release 1.2 recorded in runs/release-3.rst (`make signoff` with the release bars, clean checkout of commit 6919299), unless the row names another run. Base, final, spares and ECO 1 equal their release 1.1 figures (runs/release-2.rst, commit 1aada7c), and the low-power revision's equal those of its sign-off run l02 in the work checkout (commit 475edf1). "spares" is the final revision's layout with spare cells (run e02), "ECO 1" the metal-only change made on it (run e03), and "low power" the low-power revision (runs l01 and l02). "135 MHz" is the speed grade's sign-off run t06 in the work checkout (commit b7e71c8), which is not a release run.
 
 | target | limit | base | final | spares | ECO 1 | low power | 135 MHz |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | 8.474 ns (135 MHz: 7.407 ns) | +0.70 ns | +0.59 ns | +0.58 ns | +0.58 ns | +0.73 ns | +0.07 ns at 7.407 ns |
-| hold, every mode, slow, typical and fast | 0 ns | +0.04 ns (shift, fast) | +0.03 ns (fast) | +0.02 ns (fast) | +0.02 ns (fast) | +0.09 ns (fast) | +0.08 ns (fast) |
-| scan shift at 25 MHz, setup | 40 ns | +3.81 ns | +3.11 ns | +3.03 ns | +3.03 ns | +2.95 ns | +2.24 ns |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | 8.474 ns (135 MHz: 7.407 ns) | +0.70 ns | +0.59 ns | +0.58 ns | +0.58 ns | +0.73 ns | +0.16 ns at 7.407 ns |
+| hold, every mode, slow, typical and fast | 0 ns | +0.04 ns (shift, fast) | +0.03 ns (fast) | +0.02 ns (fast) | +0.02 ns (fast) | +0.09 ns (fast) | +0.09 ns (fast) |
+| scan shift at 25 MHz, setup | 40 ns | +3.81 ns | +3.11 ns | +3.03 ns | +3.03 ns | +2.95 ns | +2.82 ns |
 | port budgets, HCLK crossing and reset bounds | as specified | sdc, constrained and exceptions pass | pass | pass | pass | pass | pass, bounds 7.0 ns |
-| clk insertion delay, all sinks with SRAM clock pins and spares, slow corner (own check) | 2.7 ns | 1.777 ns | 1.815 ns | 1.812 ns | 1.812 ns | 1.815 ns | 1.877 ns |
-| clk skew, same sinks, worst corner (own check) | 0.6 ns | 0.309 ns | 0.395 ns | 0.391 ns | 0.391 ns | 0.529 ns | 0.504 ns |
-| static IR drop per rail, fed at the TopMetal2 crossings, with sign-off's power (the whole workload run; for low power the window) | 2% | 0.074% (76.5 mW) | 0.074% (81.4 mW) | 0.125% (82.2 mW) | 0.125% (82.2 mW) | 0.149% (63.33 mW) | 0.245% (74.38 mW) |
+| clk insertion delay, all sinks with SRAM clock pins and spares, slow corner (own check) | 2.7 ns | 1.777 ns | 1.815 ns | 1.812 ns | 1.812 ns | 1.815 ns | 2.285 ns (a spare flip-flop) |
+| clk skew, same sinks, worst corner (own check) | 0.6 ns | 0.309 ns | 0.395 ns | 0.391 ns | 0.391 ns | 0.529 ns | 0.911 ns, FAIL (spare island 26; 0.472 ns without the spares) |
+| static IR drop per rail, fed at the TopMetal2 crossings, with sign-off's power (the whole workload run; for low power the window) | 2% | 0.074% (76.5 mW) | 0.074% (81.4 mW) | 0.125% (82.2 mW) | 0.125% (82.2 mW) | 0.149% (63.33 mW) | 0.138% (73.72 mW) |
 | sustained rate, cycles per block (bench run workload) | 242.8 | 192.54 | 192.55 | 192.55 | 192.55 | 192.55 | 192.55 |
 | last product to first requantized level (asserted in the bench) | 8 / 11 cycles | 6 | 9 | 9 | 9 | 9 | 9 |
 | outline, die area | 3:2, 50% of the base netlist; 2,824,000 to 2,825,000 um2 | 2058.3 x 1372.2 um, 2,824,399 um2, 49.86% at synthesis | the same outline, 53.92% at synthesis | the same outline | the same outline | the same outline | the same outline |
-| utilization of the free core on the final DEF (own floorplan check) | 45% to 60% | 53.81% | 58.44% | 59.24% | 59.24% | 55.77% | 56.59% |
+| utilization of the free core on the final DEF (own floorplan check) | 45% to 60% | 53.81% | 58.44% | 59.24% | 59.24% | 55.77% | 56.05% |
 | frozen against the previous database (sign-off) | as listed | - | ports, pins, pin order, outline of the base | placement, ports, pins, pin order, outline of the final | base layers, ports, pins, pin order, outline, TopVia1 to TopMetal2 of the spares | ports, pins, pin order, outline of the base | ports, pins, pin order, outline of the base |
 | pins, macro orientation, routing layers, scan chains (own checks) | as specified | pass, chains 935/934 | pass, chains 1,027/1,026 | pass, chains 1,030 to 1,050 | pass, chains 1,030 to 1,050 | pass, chains 1,032 to 1,041 | pass, chains 1,032 to 1,041 |
-| spare cells | - | none | none | 49 islands, 954 cells, 1.82 nF of decoupling cells | 25 spares used, 56 nets rerouted (goal 60) | 46 islands, 918 cells, 2.02 nF of decoupling cells | 46 islands, 919 cells |
+| spare cells | - | none | none | 49 islands, 954 cells, 1.82 nF of decoupling cells | 25 spares used, 56 nets rerouted (goal 60) | 46 islands, 918 cells, 2.02 nF of decoupling cells | 46 islands, 920 cells |
 | masks changed against the previous database | - | - | all | all | Metal1 to Metal5, Via1 to Via4 | all | all |
 | DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
 | coverage, lines and branches | 90% | 99.1%, 98.7% | 99.1%, 98.8% | 99.1%, 98.8% | 99.1%, 98.8% | 98.9%, 98.6% | 98.9%, 98.6% |
@@ -33,13 +33,13 @@ Figures come from the release run of release 1.2 recorded in runs/release-3.rst 
 | cells (synthesized; planned about 29,000, ceiling 58,000) | 58,000 | 54,032 | 57,720 | 57,720 | 57,705 | 45,527 | 45,879 |
 | power over the whole workload run, reset and the matrix store's load included (sign-off) | - | 76.5 mW | 81.4 mW | 82.2 mW | 82.2 mW | 56.90 mW (run l02, measurement only) | - |
 | power over 200 to 1,300 us of the workload run, where the engine streams (sign-off) | low power: 66.2 mW | - | - | - | 88.32 mW (run l02's table) | 63.33 mW, 28.3% below ECO 1 | - |
-| power over 200 to 1,120 us of the workload run at 7.407 ns, where the engine streams (sign-off) | 135 MHz: 78.0 mW | - | - | - | - | 72.45 mW scaled to 135 MHz | 74.38 mW |
+| power over 200 to 1,120 us of the workload run at 7.407 ns, where the engine streams (sign-off) | 135 MHz: 78.0 mW | - | - | - | - | 72.45 mW scaled to 135 MHz | 73.72 mW |
 
 The block is flat, so no flat timing across a hierarchy applies.
 
 ## Status
 
-**Release 1.3 is not made.** Its candidate, the speed grade final_fast, was laid out and signed off in the work checkout (runs t01 to t05, commit 840d271). `make REVISION=final_fast signoff-revision SIGNOFF_ARGS="--record -j 7"` passed 29 checks and every own check, and failed gatesim on one bench run: the resets run from the all-ones start fails on the synthesized and the final netlist alike, in the random start before the first reset (signoff/pending, with what is known of its cause), so final_fast's verdict is SIGNOFF OPEN, not PASS. Its setup is +0.072 ns on the matrix store's read, held by a clock offset and late capture clocks; hold +0.081 ns; power 74.38 mW over the window against 78.0 mW; region slack 0.638 ns; skew 0.504 ns; no RTL change. The release run from a clean checkout, which must rebuild and sign off all six configurations with the release bars, was not started: by the peaks measured so far and the 85% memory bound it needs several batches of one to two hours each. The released layouts were not rebuilt with this session's flow scripts, whose changes for the speed grade sit behind settings that only final_fast uses (the spare stage's new reset search runs only where the old one would stop). In the work checkout `make views-final_fast` built its views: its abstract equals the final revision's, and the chip's router reached all 454 signal pins with both sets of tracks, but its timing models failed the 15 ps check on two or three setup arcs at each corner (`ahb_wdata[17]` and `ahb_wdata[18]`, the model up to 20.8 ps earlier than the layout). The views of final, the spare-cell database and ECO 1 were not rebuilt with the views' new timer setting.
+**Release 1.3 is not made.** Its candidate is the speed grade final_fast of run t06 (commit b7e71c8): run t05's layout with the inputs' port buffers moved to their pins. `make REVISION=final_fast signoff-revision SIGNOFF_ARGS="--record -j 3"` in the work checkout gave SIGNOFF OPEN: 29 checks pass, and gatesim's resets run from the all-ones start stays open in signoff/pending, where run resets-1 shows that it follows the locked bench's clock period and not the netlist. Setup is +0.158 ns, hold +0.087 ns, power 73.72 mW against 78.0 mW, region slack 0.623 ns, with no RTL change. One own check fails: the clock tree's skew is 0.911 ns at slow against 0.6 ns, because spare island 26's clock copy hangs on a long, loaded leaf wire and comes 0.44 ns after the latest register (0.472 ns of skew without the spare flip-flops); t05's layout had 0.504 ns. Its views pass every check: the models agree with the layout within 11 ps at each corner (t05's missed by up to 20.8 ps on `ahb_wdata[17]`), and the abstract equals the final revision's. `make layouts` in the work checkout rebuilt base, final, the spare-cell database, ECO 1 and the low-power revision byte for byte as released, and their views, rebuilt with the views' timer setting, pass (run views-2). `make signoff` now starts each sign-off run as soon as its layout is built and its measured peak fits (runs memory-1 and memory-2: every configuration is measured); by those runs a clean `make signoff` would take about four and a half hours, bounded by the speed grade's run at 3 threads, which was not tried. The release run was not started.
 
 **Release 1.2** is commit 6919299, with the commit that records it (36da7e4). From a fresh clone of 6919299 with an empty HOME and an empty build folder, `make signoff SIGNOFF_ARGS="--release -j 3"` built all five configurations, each DEF byte for byte the work checkout's, and gave SIGNOFF PASS for each with the release bars, nothing open, and every own check of each passed, in 183 minutes (runs/release-3.rst). In the same clone `make views` and `make views-check` passed for all five databases: the low-power revision's abstract equals the final revision's, and its timing models agree with its layout within 15 ps on every setup and hold arc. The low-power revision (final_lp) draws 63.33 mW over the streaming window against the goal of 66.2 mW and meets every target of the block. Base, final, the spare-cell database and ECO 1 are release 1.1's, rebuilt byte for byte by the same make. The five sign-off runs side by side came within 575 MB of the machine's 47 GB, and an earlier attempt lost one sign-off process to the kernel's memory limit; on a smaller machine, sign off in batches with `SIGNOFF_REVISIONS`.
 
@@ -75,15 +75,15 @@ The spare-cell database is made by a scripted stage on the final revision's rout
 - The low-power layout's last hold repair reads sign-off's extraction of the spare-cell database (`make hold-eco-extract`), so `make layouts` runs that sign-off check as a build step. After detailed routing, up to ten paths into the intermediate store had missed hold at the fast corner by up to 0.11 ns although the flow repairs hold on global routes with 0.1 ns of margin; the cause is the global-route estimate, which charges Metal3 at 0.183 fF/um where the long data wires between the intermediate store's SRAMs extract at about 0.096 fF/um, so their data delay and hold looked up to 0.12 ns better before routing (the design review's R4).
 - The low-power bench runs in sign-off's simulator take about 2.5 to 4 minutes (167 s in run l02) against a budget of 40 s, because of the gated clocks, which makes its gate-level and mutant runs slow.
 - The low-power spare-cell database has 46 islands, 28 of them in the requantizer region, against 49 and 32 in ECO 1's, because the region is narrower for the smaller netlist.
-- The five sign-off runs side by side left 575 MB of the machine's 47 GB in release-3, and the earlier release attempt on the candidate 3e20ba5, at 4 threads a run, lost one sign-off process to the kernel's memory limit. `make signoff` therefore runs them in batches: the peaks in runs/signoff_memory.csv, measured at the same `-j` (run memory-1), add up to at most 85% of the machine's memory in each batch, and a configuration without a measured peak stops it. The speed grade's figure (final_fast) is the low-power revision's plus 10% until a run of its own measures it. Peaks are sampled every 2 s, so a shorter spike can be missed, and the 15% left over also serves the page cache and any other work on the machine.
+- The five sign-off runs side by side left 575 MB of the machine's 47 GB in release-3, and the earlier release attempt on the candidate 3e20ba5, at 4 threads a run, lost one sign-off process to the kernel's memory limit. `make signoff` therefore schedules them: the peaks in runs/signoff_memory.csv, measured at the same `-j` (runs memory-1 and memory-2), and the layouts' peak while they run add up to at most 85% of the machine's memory, and a configuration without a measured peak stops it before anything starts. Peaks are sampled every 2 s, so a shorter spike can be missed, and the 15% left over also serves the page cache and any other work on the machine. The speed grade's peak at 3 threads was measured on run t06's layout. The layouts' peak was sampled by a watcher attached to a running `make layouts`, not by the wrapper that the schedule uses.
 - The clock skew of the low-power revision is 0.529 ns at slow (own check, l02), within the 0.6 ns limit but closer to it than ECO 1's 0.391 ns.
 
-- The speed grade's timing models miss the 15 ps check on the setup arcs of `ahb_wdata[17]` and `ahb_wdata[18]` by up to 5.8 ps at each corner, on the optimistic side (`make views-check-liberty VIEWS_REVISION=final_fast`); the cause was not looked into.
-- The speed grade's resets bench run fails from the all-ones start at gate level (signoff/pending); that the bench's one-nanosecond window between its random inputs and the reset is the cause was read from the bench and not shown by a run.
-- The speed grade's matrix store read keeps +0.072 ns at slow. The store's clock pin could not come earlier than the nearest tree buffers allow, and routing took the planned offset back (an upper tree net extracted at 0.260 pF against 0.118 pF estimated), so the last hold repair gives 26 capture registers a later clock; the flow's own estimate of the offset was 0.15 ns off from sign-off's.
-- The speed grade's clock tree has 0.504 ns of skew at slow, with spare flip-flops as its earliest and latest sinks; three of its five layouts failed the 0.6 ns limit or came within 0.03 ns of it through the spare islands' clock copies (runs t02 and t05).
-- The speed grade's flow keeps repair margins in its own constraints (0.1 ns everywhere, 0.7 ns into the requantizer and register block, 0.6 ns into the tile's products and sums, the register crossing at 6.4 ns), which sign-off does not see; the requantizer's worst path out of the region keeps 0.638 ns against the 0.6 ns reserve.
-- runs/signoff_memory.csv holds measured peaks at 3 threads for base (11,474 MB), final (12,064 MB), the spare-cell database (11,786 MB) and final_lp (13,722 MB), and final_fast (18,225 MB) at 7 (run memory-1, run t05); ECO 1 was not measured, so `make signoff` stops until it is listed (by design, it does not guess).
+- Global placement put each input's port buffer beside its logic, up to 1.2 mm from the pin, so the pin carried the wire: up to 0.25 pF and a 0.78 ns slew at slow, and a timing model whose lumped pin capacitance was up to 20.8 ps optimistic on `ahb_wdata[17]` in run t05. The speed grade now moves the 90 buffers further than 100 um from their pins to the pins as `buf_4` (run t06), and its models agree within 11 ps. The released databases keep the old placement: final, the spare-cell database and ECO 1 have `ahb_wdata[18]` setup arcs 11 to 12.5 ps early, inside the 15 ps tolerance (run views-2).
+- The speed grade's resets bench run fails from the all-ones start at gate level (signoff/pending). Run resets-1 shows that it follows the bench's clock period and not the netlist: the released low-power netlist fails the same way at 544.0 ns when the bench clocks it at 7.407 ns, and the speed grade's netlist passes at 8.474 ns. The locked bench takes a DRAM request at a clk edge between its random inputs' end and the reset's assertion 1 ns later, before reset has acted; the bench was not traced to show the edge and the drop side by side.
+- The speed grade's matrix store read keeps +0.158 ns at slow in run t06, without late capture clocks (+0.072 ns with 26 of them in t05). The store's clock pin cannot come much earlier than the nearest tree buffers allow, and in t05 routing took the planned offset back (an upper tree net extracted at 0.260 pF against 0.118 pF estimated); the flow's own estimate of the offset was 0.15 ns off from sign-off's.
+- The speed grade's clock tree fails the own skew check in run t06 (0.911 ns at slow, 0.631 ns typical, against 0.6 ns): the spare stage chooses each island's clock source by distance alone, and island 26's copy hangs on a leaf that drives 0.311 pF and comes 0.44 ns after the latest register. Four of the speed grade's six layouts failed the limit or came within 0.03 ns of it through the spare islands' clock copies (runs t02, t05 and t06). A source chosen by its arrival was not tried.
+- The speed grade's flow keeps repair margins in its own constraints (0.1 ns everywhere, 0.7 ns into the requantizer and register block, 0.6 ns into the tile's products and sums, the register crossing at 6.4 ns), which sign-off does not see; the requantizer's worst path out of the region keeps 0.623 ns against the 0.6 ns reserve (run t06).
+- runs/signoff_memory.csv holds measured peaks at 3 threads for base (11,474 MB), final (12,064 MB), the spare-cell database (11,786 MB), ECO 1 (13,783 MB), final_lp (13,722 MB) and final_fast (14,630 MB), and for the layouts at 8 threads (5,929 MB) (runs memory-1 and memory-2). The speed grade's sign-off took 12,339 s at 3 threads (96 minutes at 7 in t05), so it bounds a clean `make signoff`.
 
 signoff/pending holds one open item, the speed grade's resets run from the all-ones start.
 
@@ -97,7 +97,7 @@ The project needs the installed tools named in tools/README.rst, which also says
 | `make model` | the reference model's tests, both revisions |
 | `make sim`, `make final-sim`, `make final_eco1-sim`, `make unit` | every bench run of a revision in the four-state simulator; the unit benches |
 | `make synth`, `make place`, `make layout` | synthesis, the flow to placement, the flow to GDS |
-| `make layouts`, `make signoff` | all six configurations' databases from a clean checkout to GDS, each later one from the database before it; then the whole sign-off runs in batches that fit the machine's memory, the runs of a batch side by side, and every own check of each |
+| `make layouts`, `make signoff` | all six configurations' databases from a clean checkout to GDS, each later one from the database before it, in three phases (the base; the final revision, its spare cells and ECO 1; the low-power revision and the speed grade); `make signoff` starts each whole sign-off run as soon as its layout's phase has ended and its measured peak memory fits beside what is running, longest runs first, and every own check of each (scripts/signoff_schedule.py) |
 | `make REVISION=final_spares layout`, `make REVISION=final_eco1 synth layout` | the spare-cell database, and ECO 1 on it |
 | `make REVISION=final_eco1 eco-slack` | slack of the paths that ECO 1 changes, at the slow and fast corners |
 | `make REVISION=final_lp_full layout`, `make REVISION=final_lp_spares layout`, `make REVISION=final_lp synth layout` | the low-power revision's full layout, its spare cells, and its last hold repair |
