@@ -225,6 +225,17 @@ proc copy_source {leaf_driver} {
   return [[lindex [signal_iterms $leaf_driver INPUT] 0] getNet]
 }
 
+# Where a copy of a leaf buffer stands: at the island, or with SPARES_COPY_AT_LEAF beside the leaf
+# buffer that feeds it, so that the copy drives the wire to the island and the leaf sees a stub. In
+# the speed grade's run t06 a copy at its island, 0.474 ns behind a leaf that drove 0.311 pF, made
+# its spare flip-flops the latest sinks by 0.44 ns.
+proc copy_location {leaf_driver x y} {
+  if {[info exists ::env(SPARES_COPY_AT_LEAF)]} {
+    return [center $leaf_driver]
+  }
+  return [list $x $y]
+}
+
 # A leaf of the tree with room takes the flip-flops. Where the leaves nearby are full, a copy
 # of a leaf's buffer on the same parent net drives the island alone.
 proc clock_net_for {candidates extra name} {
@@ -249,6 +260,7 @@ proc clock_net_for {candidates extra name} {
     dict set touched [$parent getName] $parent
     set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
     lassign [center $inst] x y
+    lassign [copy_location $leaf_driver $x $y] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend spare_insts $buffer
@@ -297,6 +309,7 @@ proc clock_copy_near {x y count name} {
     dict set added [$parent getName] [expr {$before + 1}]
     dict set touched [$parent getName] $parent
     set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+    lassign [copy_location $leaf_driver $x $y] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend spare_insts $buffer
