@@ -572,6 +572,6 @@ The matrix store sets how fast this floorplan goes. Its clock-to-output is 6.42 
 
 The other paths closed by repair with margin. The repairs after placement, after the tree and at global routing aim past the period by a clock uncertainty on the capture flip-flops' clock pins in the flow's constraints alone: 0.1 ns on every path, 0.7 ns on paths into the requantizer and the register block, which must keep 0.6 ns for later changes on the spare islands, and 0.6 ns on paths into the tile's products and sums, which lost 0.34 ns to 0.6 ns from the tree to the routed layout (runs t01 and t03). The register crossing is bounded at 6.4 ns in the flow's constraints, 0.6 ns under sign-off's bound, since a clock uncertainty does not reach a path bounded by set_max_delay. The buffers that the flow puts at the ports are held from timing repair, which at this period had removed three of them. Sign-off's constraints carry none of these margins.
 
-After global placement, each input's port buffer that stands more than 100 um from its pin moves to the pin and becomes a ``buf_4``, which drives the wire to the logic; placement had put 90 of the 200 inputs' buffers up to 1.2 mm from their pins, whose lumped wire made the timing models up to 20.8 ps optimistic (runs t05 and t06). Spare islands are added as in the low-power revision, except that a copy of a leaf buffer that clocks an island hangs below the leaf, not on the leaf's parent. A copy on a parent 330 um away put a spare flip-flop 0.3 ns after every register (run t05).
+After global placement, each input's port buffer that stands more than 100 um from its pin moves to the pin and becomes a ``buf_4``, which drives the wire to the logic; placement had put 90 of the 200 inputs' buffers up to 1.2 mm from their pins, whose lumped wire made the timing models up to 20.8 ps optimistic (runs t05 and t06). Spare islands are added as in the low-power revision, except that a copy of a leaf buffer that clocks an island stands beside that leaf, fed by the leaf's parent, and drives the wire to its island (run t07). A copy standing at its island, fed by a parent 330 um away, put a spare flip-flop 0.3 ns after every register (run t05), and one fed by a loaded leaf 0.44 ns after (run t06).
 
 Hold is repaired as in the low-power revision, last on sign-off's extraction of the spare-cell database. The flow's hold repair on global routes misses a few SRAM inputs because its wire estimate charges Metal3 at 0.183 fF/um, while the long data wires in the channel between the intermediate store's two SRAMs, with few neighbours, extract at about 0.096 fF/um. Their data delay is overstated by 0.04 ns to 0.12 ns at the fast corner, so hold there looks better on global routes than after routing, by about the 0.11 ns that the low-power revision missed by before its last repair.

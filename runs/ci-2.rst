@@ -66,3 +66,5 @@ The new step ``signoff-schedule-selftest`` runs scripts/signoff_schedule.py on a
      - 146
 
 Each time is the step's own, with up to four steps side by side; the peaks are sampled every 2 s over each step's process tree by scripts/peak_memory.py.
+
+The same command in a fresh clone of commit 0ec114e, from 03:16:56 UTC, with a layout stage of the speed grade beside it: ``13 passed, 0 failed`` in 651 s.

@@ -17,7 +17,7 @@ Figures come from the release run of release 1.2 recorded in runs/release-3.rst 
 | scan shift at 25 MHz, setup | 40 ns | +3.81 ns | +3.11 ns | +3.03 ns | +3.03 ns | +2.95 ns | +2.82 ns |
 | port budgets, HCLK crossing and reset bounds | as specified | sdc, constrained and exceptions pass | pass | pass | pass | pass | pass, bounds 7.0 ns |
 | clk insertion delay, all sinks with SRAM clock pins and spares, slow corner (own check) | 2.7 ns | 1.777 ns | 1.815 ns | 1.812 ns | 1.812 ns | 1.815 ns | 2.285 ns (a spare flip-flop) |
-| clk skew, same sinks, worst corner (own check) | 0.6 ns | 0.309 ns | 0.395 ns | 0.391 ns | 0.391 ns | 0.529 ns | 0.911 ns, FAIL (spare island 26; 0.472 ns without the spares) |
+| clk skew, same sinks, worst corner (own check) | 0.6 ns | 0.309 ns | 0.395 ns | 0.391 ns | 0.391 ns | 0.529 ns | 0.911 ns, FAIL (spare island 26); 0.541 ns in run t07 |
 | static IR drop per rail, fed at the TopMetal2 crossings, with sign-off's power (the whole workload run; for low power the window) | 2% | 0.074% (76.5 mW) | 0.074% (81.4 mW) | 0.125% (82.2 mW) | 0.125% (82.2 mW) | 0.149% (63.33 mW) | 0.138% (73.72 mW) |
 | sustained rate, cycles per block (bench run workload) | 242.8 | 192.54 | 192.55 | 192.55 | 192.55 | 192.55 | 192.55 |
 | last product to first requantized level (asserted in the bench) | 8 / 11 cycles | 6 | 9 | 9 | 9 | 9 | 9 |
@@ -39,7 +39,7 @@ The block is flat, so no flat timing across a hierarchy applies.
 
 ## Status
 
-**Release 1.3 is not made.** Its candidate is the speed grade final_fast of run t06 (commit b7e71c8): run t05's layout with the inputs' port buffers moved to their pins. `make REVISION=final_fast signoff-revision SIGNOFF_ARGS="--record -j 3"` in the work checkout gave SIGNOFF OPEN: 29 checks pass, and gatesim's resets run from the all-ones start stays open in signoff/pending, where run resets-1 shows that it follows the locked bench's clock period and not the netlist. Setup is +0.158 ns, hold +0.087 ns, power 73.72 mW against 78.0 mW, region slack 0.623 ns, with no RTL change. One own check fails: the clock tree's skew is 0.911 ns at slow against 0.6 ns, because spare island 26's clock copy hangs on a long, loaded leaf wire and comes 0.44 ns after the latest register (0.472 ns of skew without the spare flip-flops); t05's layout had 0.504 ns. Its views pass every check: the models agree with the layout within 11 ps at each corner (t05's missed by up to 20.8 ps on `ahb_wdata[17]`), and the abstract equals the final revision's. `make layouts` in the work checkout rebuilt base, final, the spare-cell database, ECO 1 and the low-power revision byte for byte as released, and their views, rebuilt with the views' timer setting, pass (run views-2). `make signoff` now starts each sign-off run as soon as its layout is built and its measured peak fits (runs memory-1 and memory-2: every configuration is measured); by those runs a clean `make signoff` would take about four and a half hours, bounded by the speed grade's run at 3 threads, which was not tried. The release run was not started.
+**Release 1.3 is not made.** Its candidate is the speed grade final_fast of run t06 (commit b7e71c8): run t05's layout with the inputs' port buffers moved to their pins. `make REVISION=final_fast signoff-revision SIGNOFF_ARGS="--record -j 3"` in the work checkout gave SIGNOFF OPEN: 29 checks pass, and gatesim's resets run from the all-ones start stays open in signoff/pending, where run resets-1 shows that it follows the locked bench's clock period and not the netlist. Setup is +0.158 ns, hold +0.087 ns, power 73.72 mW against 78.0 mW, region slack 0.623 ns, with no RTL change. One own check failed on t06: the clock tree's skew was 0.911 ns at slow against 0.6 ns, because spare island 26's clock copy hung on a long, loaded leaf wire and came 0.44 ns after the latest register. Run t07 then put each spare clock copy beside its leaf as the leaf's sibling, and the skew on sign-off's extraction is 0.541 ns at slow (own check); that is what `make layouts` now builds for the speed grade, and its whole sign-off has not run, so the 135 MHz column gives t06's figures. Its views pass every check: the models agree with the layout within 11 ps at each corner (t05's missed by up to 20.8 ps on `ahb_wdata[17]`), and the abstract equals the final revision's. `make layouts` in the work checkout rebuilt base, final, the spare-cell database, ECO 1 and the low-power revision byte for byte as released, and their views, rebuilt with the views' timer setting, pass (run views-2). `make signoff` now starts each sign-off run as soon as its layout is built and its measured peak fits (runs memory-1 and memory-2: every configuration is measured); by those runs a clean `make signoff` would take about four and a half hours, bounded by the speed grade's run at 3 threads, which was not tried. The release run was not started.
 
 **Release 1.2** is commit 6919299, with the commit that records it (36da7e4). From a fresh clone of 6919299 with an empty HOME and an empty build folder, `make signoff SIGNOFF_ARGS="--release -j 3"` built all five configurations, each DEF byte for byte the work checkout's, and gave SIGNOFF PASS for each with the release bars, nothing open, and every own check of each passed, in 183 minutes (runs/release-3.rst). In the same clone `make views` and `make views-check` passed for all five databases: the low-power revision's abstract equals the final revision's, and its timing models agree with its layout within 15 ps on every setup and hold arc. The low-power revision (final_lp) draws 63.33 mW over the streaming window against the goal of 66.2 mW and meets every target of the block. Base, final, the spare-cell database and ECO 1 are release 1.1's, rebuilt byte for byte by the same make. The five sign-off runs side by side came within 575 MB of the machine's 47 GB, and an earlier attempt lost one sign-off process to the kernel's memory limit; on a smaller machine, sign off in batches with `SIGNOFF_REVISIONS`.
 
@@ -81,7 +81,7 @@ The spare-cell database is made by a scripted stage on the final revision's rout
 - Global placement put each input's port buffer beside its logic, up to 1.2 mm from the pin, so the pin carried the wire: up to 0.25 pF and a 0.78 ns slew at slow, and a timing model whose lumped pin capacitance was up to 20.8 ps optimistic on `ahb_wdata[17]` in run t05. The speed grade now moves the 90 buffers further than 100 um from their pins to the pins as `buf_4` (run t06), and its models agree within 11 ps. The released databases keep the old placement: final, the spare-cell database and ECO 1 have `ahb_wdata[18]` setup arcs 11 to 12.5 ps early, inside the 15 ps tolerance (run views-2).
 - The speed grade's resets bench run fails from the all-ones start at gate level (signoff/pending). Run resets-1 shows that it follows the bench's clock period and not the netlist: the released low-power netlist fails the same way at 544.0 ns when the bench clocks it at 7.407 ns, and the speed grade's netlist passes at 8.474 ns. The locked bench takes a DRAM request at a clk edge between its random inputs' end and the reset's assertion 1 ns later, before reset has acted; the bench was not traced to show the edge and the drop side by side.
 - The speed grade's matrix store read keeps +0.158 ns at slow in run t06, without late capture clocks (+0.072 ns with 26 of them in t05). The store's clock pin cannot come much earlier than the nearest tree buffers allow, and in t05 routing took the planned offset back (an upper tree net extracted at 0.260 pF against 0.118 pF estimated); the flow's own estimate of the offset was 0.15 ns off from sign-off's.
-- The speed grade's clock tree fails the own skew check in run t06 (0.911 ns at slow, 0.631 ns typical, against 0.6 ns): the spare stage chooses each island's clock source by distance alone, and island 26's copy hangs on a leaf that drives 0.311 pF and comes 0.44 ns after the latest register. Four of the speed grade's six layouts failed the limit or came within 0.03 ns of it through the spare islands' clock copies (runs t02, t05 and t06). A source chosen by its arrival was not tried.
+- The speed grade's clock tree failed the own skew check in run t06 (0.911 ns at slow, 0.631 ns typical, against 0.6 ns): the spare stage chose each island's clock source by distance alone and put the copy at its island, and island 26's copy, fed by a leaf that drives 0.311 pF, came 0.44 ns after the latest register. With each copy beside its leaf, fed by the leaf's parent (run t07), the skew is 0.541 ns at slow on sign-off's extraction; the copies' sources are still chosen by distance, not by arrival. Four of the speed grade's seven layouts failed the limit or came within 0.03 ns of it through the spare islands' clock copies (runs t02, t05 and t06).
 - The speed grade's flow keeps repair margins in its own constraints (0.1 ns everywhere, 0.7 ns into the requantizer and register block, 0.6 ns into the tile's products and sums, the register crossing at 6.4 ns), which sign-off does not see; the requantizer's worst path out of the region keeps 0.623 ns against the 0.6 ns reserve (run t06).
 - runs/signoff_memory.csv holds measured peaks at 3 threads for base (11,474 MB), final (12,064 MB), the spare-cell database (11,786 MB), ECO 1 (13,783 MB), final_lp (13,722 MB) and final_fast (14,630 MB), and for the layouts at 8 threads (5,929 MB) (runs memory-1 and memory-2). The speed grade's sign-off took 12,339 s at 3 threads (96 minutes at 7 in t05), so it bounds a clean `make signoff`.
 
