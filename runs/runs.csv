@@ -40,4 +40,5 @@ t03 final_fast,sign-off partial,0.00,0.00,0.10,,,
 t04 final_fast,sign-off partial,-0.08,,,,,
 t05 final_fast,sign-off,0.07,0.00,0.08,,0,1027460
 t06 final_fast,sign-off,0.16,0.00,0.09,,0,1017580
+t07 final_fast,sign-off record (partial),0.17,0.00,0.09,,,1017612
 memory-2 final_eco1,sign-off,0.58,0.00,0.02,,0,1075564

@@ -36,3 +36,32 @@ The spare stage's hold repair on the islands' scan links repaired 18 links with 
 The final DEF (sha1 9523e4608b2c) is what ``make layouts`` now builds for the speed grade (commit with this record). Its whole sign-off has not run: setup, hold in both modes, DRC, LVS, power and the rest are t06's figures for a database that differs from this one in the spare stage and the last hold repair only. runs/signoff.csv still holds t06's figures, so the next whole sign-off of the speed grade must record its own.
 
 With the setting committed, ``make layouts`` rebuilt the final revision's and the low-power revision's spare-cell databases, whose stage script had changed, byte for byte (sha1 43e247097297 and 82e8ef04ead7), so ECO 1 and the low-power revision's last stage were not redone; the speed grade's stages were found up to date.
+
+Record of t07's figures
+-----------------------
+
+On 2026-12-25 in the work checkout (commit b96cd05, the DEF above), ``signoff run signoff/humpback_tr_final_fast.toml --record --only size,placement,routing,parasitics,corners,slack,constrained,exceptions,sdc,power -j 3`` renewed the figures of those checks in runs/signoff.csv (2,305 s, peak 8,434 MB; the bench's, coverage's and mutants' figures are unchanged by a layout and were not renewed). All ten checks passed; the run is partial, so it signs nothing off. Against t06's record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t06
+     - t07
+   * - setup slack (func, slow)
+     - +0.158 ns
+     - +0.167 ns
+   * - hold slack (func and shift, fast)
+     - +0.087 ns
+     - +0.087 ns
+   * - scan shift setup (slow)
+     - +2.818 ns
+     - +2.812 ns
+   * - power over 200 to 1,120 us
+     - 73.72 mW
+     - 73.57 mW (clock tree 18.37 mW)
+   * - cell area, wire length
+     - 1,017,575 um2, 4,047,451 um
+     - 1,017,612 um2, 4,039,553 um
+
+The whole sign-off of this database ran in the release run (runs/release-4.rst).
