@@ -112,7 +112,9 @@ else ifeq ($(REVISION),final_fast)
   LAYOUT_SCRIPTED_PREPARE = $(HOLD_ECO_EXTRACT_FAST)
   LAYOUT_SCRIPTED_ARGS = SCRIPTED_START_SDC=$(LAYOUT_SCRIPTED_FROM)/6_final.sdc \
     HOLD_ECO_PARASITICS=$(abspath build/signoff/final_fast_spares_parasitics/parasitics) HOLD_ECO_MARGIN=0.05 HOLD_ECO_REPAIR_DESIGN=1 \
-    HOLD_ECO_LATE_CAPTURE=u_matrix_store.word*
+    HOLD_ECO_LATE_CAPTURE=u_matrix_store.word* HOLD_ECO_REGION_SETUP="u_requant.* u_regs.*" HOLD_ECO_REGION_SLACK=0.6 \
+    HOLD_ECO_REGION_UNCERTAINTY=0.95 HOLD_ECO_RELAXED_CELLS="u_tile.product* u_tile.acc*" HOLD_ECO_UNCERTAINTY=0.35 \
+    HOLD_ECO_RELAXED_UNCERTAINTY=0.85
 else
   $(error REVISION must be base, final, final_spares, final_eco1, final_lp_full, final_lp_spares, final_lp, final_fast_full, final_fast_spares or final_fast)
 endif

@@ -31,19 +31,73 @@ puts "hold_eco: $removed decoupling and fill cells removed"
 # every other cell keeps its place
 source [file dirname [info script]]/global_route.tcl
 global_route -start_incremental
-set held {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    lappend held [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
-  }
-}
+
+# a net is routed again when its pins change, and with the region's setup repair also when a
+# cell on it changes its master, since the pin shapes then move
+set region_setup [info exists ::env(HOLD_ECO_REGION_SETUP)]
 proc pins_of {net} {
+  if {$::region_setup} {
+    return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [[[$iterm getInst] getMaster] getName]}]]
+  }
   return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
 set nets_before [dict create]
 foreach net [$block getNets] {
   dict set nets_before [$net getName] [pins_of $net]
+}
+
+# At 7.407 ns the flow's constraints put the region's setup margin on the clock pins of the
+# requantizer's and the register block's own registers, so it covers the paths into the region
+# and not the paths out of it, and a path from the requantizer to the VLC output stage kept
+# 0.552 ns on sign-off's extraction against the reserve of 0.6 ns. For this repair the registers
+# that paths out of the region end at get the region's margin, the tile's products and sums
+# (HOLD_ECO_RELAXED_CELLS, whose wider margin the routed paths no longer need) get the general
+# one and their own back afterwards, and setup is repaired on these parasitics; the cells that
+# the repair resizes or adds may move in the legalization below.
+set masters_before [dict create]
+if {$region_setup} {
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  set relaxed_pins [get_pins -of_objects [get_cells -filter "is_sequential == true" $::env(HOLD_ECO_RELAXED_CELLS)] \
+    -filter "is_clock"]
+  set_clock_uncertainty -setup $::env(HOLD_ECO_UNCERTAINTY) $relaxed_pins
+  set region_cells [get_cells -filter "is_sequential == true" $::env(HOLD_ECO_REGION_SETUP)]
+  set capture_pins {}
+  foreach path [find_timing_paths -path_delay max -from $region_cells -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max $::env(HOLD_ECO_REGION_SLACK)] {
+    set endpoint [get_property $path endpoint]
+    # an output port has no register to move the margin to
+    if {[catch {get_cells -of_objects $endpoint} cell] || [llength $cell] == 0} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+      lappend capture_pins $pin
+    }
+  }
+  set capture_pins [lsort -unique $capture_pins]
+  if {[llength $capture_pins] > 0} {
+    set_clock_uncertainty -setup $::env(HOLD_ECO_REGION_UNCERTAINTY) $capture_pins
+  }
+  puts [format "hold_eco: %d registers after the region get its margin, worst setup %.3f ns" \
+    [llength $capture_pins] [worst_slack -max]]
+  repair_timing -setup -setup_margin 0
+  puts [format "hold_eco: worst setup %.3f ns after the region's setup repair" [worst_slack -max]]
+  set_clock_uncertainty -setup $::env(HOLD_ECO_RELAXED_UNCERTAINTY) $relaxed_pins
+}
+
+set held {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set name [$inst getName]
+    if {$region_setup && (![dict exists $masters_before $name] || \
+        [dict get $masters_before $name] ne [[$inst getMaster] getName])} {
+      continue
+    }
+    lappend held [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
 }
 
 # At 7.407 ns the matrix store's read has no room beyond its clock offset, and the offset that
