@@ -335,13 +335,13 @@ The plan for the 135 MHz speed grade was reviewed in the same way before any of 
    * - S4
      - The 0.6 ns reserve through the requantizer and the register block is barely larger than ECO 1's worst loss of 0.61 ns.
      - minor
-     - Kept at 0.6 ns. The flow's constraints make the repairs aim 0.7 ns past the period on those paths and bound the register crossing 0.6 ns under its limit, since repair alone left the crossing at 0.538 ns (run t03).
-     - ``make REVISION=final_fast region-slack`` on the signed-off database (run t05: 0.638 ns; run t06: 0.623 ns).
+     - Kept at 0.6 ns. The flow's constraints make the repairs aim 0.7 ns past the period on the paths into those units and bound the register crossing 0.6 ns under its limit, since repair alone left the crossing at 0.538 ns (run t03). That margin sits on the units' own clock pins, so it did not cover the paths out of them; the last layout stage now repairs setup on sign-off's extraction with the same margin on the registers that those paths end at (run t08).
+     - ``make REVISION=final_fast region-slack`` on the signed-off database (run t05: 0.638 ns; run t06: 0.623 ns; release run 4 on t07's database: 0.552 ns, FAIL, on the path from ``u_requant.level_read_ptr[0]`` to ``u_vlc_out``; run t08: 0.776 ns on the same path).
    * - R1
      - Five sign-off runs side by side left 575 MB of 47 GB, an earlier release attempt lost a run to the kernel's memory limit, and six would not fit.
      - serious
      - Each sign-off run's peak memory is measured (the summed proportional set size of its process tree, sampled every 2 s), kept in runs/signoff_memory.csv with the run that measured it, and so is the layouts' peak. ``make signoff`` builds the layouts in three phases and starts each sign-off run as soon as its layout's phase has ended and its peak fits beside what is running, longest runs first, so that all that runs holds at most 85% of the machine's memory (scripts/signoff_schedule.py). A configuration without a measured peak stops it before anything starts.
-     - The measured peaks in runs/signoff_memory.csv: base, final, the spare-cell database and final_lp at 3 threads (run memory-1), ECO 1 and final_fast at 3 threads and the layouts at 8 (run memory-2), so no configuration is estimated. The schedule's self-test in CI (run ci-2), which fails on a faulty copy that ignores the memory bound and on one that starts runs before their layouts; a trial of ``make signoff`` with a quick target in place of each run, in which the held memory stayed at or under 31,498 MB of 41,080 MB (run memory-2). No release run has used the schedule yet.
+     - The measured peaks in runs/signoff_memory.csv: base, final, the spare-cell database and final_lp at 3 threads (run memory-1), ECO 1 and final_fast at 3 threads and the layouts at 8 (run memory-2), so no configuration is estimated. The schedule's self-test in CI (run ci-2), which fails on a faulty copy that ignores the memory bound and on one that starts runs before their layouts; a trial of ``make signoff`` with a quick target in place of each run, in which the held memory stayed at or under 31,498 MB of 41,080 MB (run memory-2). Release run 4 ran all six configurations by the schedule in 3 h 47 min; the machine's available memory, sampled every 20 s, never fell below 16.8 GB, with a partial sign-off run of 8.4 GB beside it for 38 minutes. The spare-cell database peaked there at 13,965 MB against the 11,786 MB measured before, and the table now keeps the higher figure.
    * - R2
      - CI took about 28 minutes against the aim of 20, every step in series.
      - moderate

@@ -42,3 +42,10 @@ t05 final_fast,sign-off,0.07,0.00,0.08,,0,1027460
 t06 final_fast,sign-off,0.16,0.00,0.09,,0,1017580
 t07 final_fast,sign-off record (partial),0.17,0.00,0.09,,,1017612
 memory-2 final_eco1,sign-off,0.58,0.00,0.02,,0,1075564
+release-4 base,sign-off,0.70,0.00,0.04,,0,977054
+release-4 final,sign-off,0.59,0.00,0.03,,0,1061063
+release-4 final_spares,sign-off,0.58,0.00,0.02,,0,1075564
+release-4 final_eco1,sign-off,0.58,0.00,0.02,,0,1075564
+release-4 final_lp,sign-off,0.73,0.00,0.09,,0,1012513
+release-4 final_fast,sign-off,0.17,0.00,0.09,,0,1017612
+t08 final_fast,sign-off partial,0.17,0.00,0.09,,,1017615

@@ -1,7 +1,7 @@
 configuration,threads,peak_mb,run,date,reason
 base,3,11474,memory-1,2026-12-24,
 final,3,12064,memory-1,2026-12-24,
-final_spares,3,11786,memory-1,2026-12-24,
+final_spares,3,13965,release-4,2026-12-25,"The highest of its measured peaks: 11,786 MB in memory-1, 13,965 MB in release run 4."
 final_lp,3,13722,memory-1,2026-12-24,
 final_eco1,3,13783,memory-2,2026-12-24,
 final_fast,3,14630,memory-2,2026-12-24,"Measured on the layout of run t06."
