@@ -48,4 +48,4 @@ release-4 final_spares,sign-off,0.58,0.00,0.02,,0,1075564
 release-4 final_eco1,sign-off,0.58,0.00,0.02,,0,1075564
 release-4 final_lp,sign-off,0.73,0.00,0.09,,0,1012513
 release-4 final_fast,sign-off,0.17,0.00,0.09,,0,1017612
-t08 final_fast,sign-off partial,0.17,0.00,0.09,,,1017615
+t08 final_fast,sign-off,0.17,0.00,0.09,,0,1017615

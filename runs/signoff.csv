@@ -42,19 +42,19 @@ humpback_tr_final_eco1,synth_cells,57705
 humpback_tr_final_eco1,timed_endpoints,51271
 humpback_tr_final_eco1,wire_length_um,4.24632e+06
 humpback_tr_final_fast,bench_block_cycles,192.55
-humpback_tr_final_fast,cell_area_um2,1.01761e+06
+humpback_tr_final_fast,cell_area_um2,1.01762e+06
 humpback_tr_final_fast,core_area_um2,2.79553e+06
 humpback_tr_final_fast,die_area_um2,2.8244e+06
 humpback_tr_final_fast,excepted_endpoints,21238
 humpback_tr_final_fast,exceptions,10
-humpback_tr_final_fast,hold_slack_ns,0.086913
+humpback_tr_final_fast,hold_slack_ns,0.086906
 humpback_tr_final_fast,max_delays_ns,7
 humpback_tr_final_fast,period_ns,7.407
-humpback_tr_final_fast,power_mw,73.5661
+humpback_tr_final_fast,power_mw,73.5659
 humpback_tr_final_fast,setup_slack_ns,0.16745
 humpback_tr_final_fast,synth_cells,45879
 humpback_tr_final_fast,timed_endpoints,54393
-humpback_tr_final_fast,wire_length_um,4.03955e+06
+humpback_tr_final_fast,wire_length_um,4.03958e+06
 humpback_tr_final_lp,bench_block_cycles,192.55
 humpback_tr_final_lp,cell_area_um2,1.01251e+06
 humpback_tr_final_lp,core_area_um2,2.79553e+06

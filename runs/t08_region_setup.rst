@@ -53,4 +53,14 @@ The worst region path is still the same one, now at 0.776 ns.
 Whole sign-off
 --------------
 
-``make REVISION=final_fast signoff-revision SIGNOFF_ARGS="--record -j 10"`` in the work checkout at commit 511bc70 started at 08:36 UTC; its result is not in this record yet.
+``make REVISION=final_fast signoff-revision SIGNOFF_ARGS="--record -j 10"`` in the work checkout at commit 511bc70, from 08:36 to 09:48 UTC (peak 22,756 MB, with CI beside it for 14 minutes):
+
+::
+
+   SIGNOFF OPEN humpback_tr_final_fast (not signed off): 29 passed; open: gatesim; not applicable: rebuilt, levels, faults, record
+
+gatesim's open item is the resets run from the all-ones start in signoff/pending (run resets-1); every other check passed. The run wrote runs/signoff.csv; against release run 4's figures on t07's database only the cell area (+3.6 um2), the wire length (+28 um), hold (0.086906 against 0.086913 ns) and power (73.5659 against 73.5661 mW) moved. Figures: setup +0.167 ns at slow, hold +0.087 ns at fast in both modes, shift setup +2.812 ns, power 73.57 mW over 200 to 1,120 us (clock tree 18.37 mW) against 78.0 mW, IR drop 0.138%, DRC 0, LVS and antennas clean, coverage 98.86% and 98.64%, mutants 28 of 30 and 20 of 20, 45,879 cells at synthesis, utilization 56.05%.
+
+Own checks: scan shift (8 chains, 1,297 shift cycles), clock tree (insertion 1.846 ns, skew 0.541 ns at slow, 0.364 ns typical, 0.267 ns fast, on this run's parasitics), xcheck, floorplan (chains 1,032 to 1,041), power sources, the SRAM comparison with the base, region slack (requantizer 0.776 ns out and 0.749 ns in, register block 1.125 ns out and 0.723 ns in, against 0.6 ns) and the bench comparison with ECO 1 passed: "own checks PASS".
+
+Its views and a release run of this commit have not run.

@@ -8,21 +8,22 @@ The specification, the interface, the integration notes and the design review ar
 
 ## Targets and results
 
-Figures come from the release run of release 1.2 recorded in runs/release-3.rst (`make signoff` with the release bars, clean checkout of commit 6919299), unless the row names another run. Base, final, spares and ECO 1 equal their release 1.1 figures (runs/release-2.rst, commit 1aada7c), and the low-power revision's equal those of its sign-off run l02 in the work checkout (commit 475edf1). "spares" is the final revision's layout with spare cells (run e02), "ECO 1" the metal-only change made on it (run e03), and "low power" the low-power revision (runs l01 and l02). "135 MHz" is the speed grade's sign-off run t06 in the work checkout (commit b7e71c8), which is not a release run.
+Figures come from release run 4 recorded in runs/release-4.rst (`make signoff` with the release bars, clean checkout of commit b96cd05, all six configurations), unless the row names another run. Base, final, spares, ECO 1 and the low-power revision equal their figures in release 1.2 (runs/release-3.rst, commit 6919299) and release 1.1 (runs/release-2.rst). "spares" is the final revision's layout with spare cells (run e02), "ECO 1" the metal-only change made on it (run e03), and "low power" the low-power revision (runs l01 and l02). "135 MHz" is the speed grade's database of run t07 as release run 4 signed it off; it is not released (see Status), and run t08 changes its last layout stage.
 
 | target | limit | base | final | spares | ECO 1 | low power | 135 MHz |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | 8.474 ns (135 MHz: 7.407 ns) | +0.70 ns | +0.59 ns | +0.58 ns | +0.58 ns | +0.73 ns | +0.16 ns at 7.407 ns |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | 8.474 ns (135 MHz: 7.407 ns) | +0.70 ns | +0.59 ns | +0.58 ns | +0.58 ns | +0.73 ns | +0.17 ns at 7.407 ns |
 | hold, every mode, slow, typical and fast | 0 ns | +0.04 ns (shift, fast) | +0.03 ns (fast) | +0.02 ns (fast) | +0.02 ns (fast) | +0.09 ns (fast) | +0.09 ns (fast) |
-| scan shift at 25 MHz, setup | 40 ns | +3.81 ns | +3.11 ns | +3.03 ns | +3.03 ns | +2.95 ns | +2.82 ns |
+| scan shift at 25 MHz, setup | 40 ns | +3.81 ns | +3.11 ns | +3.03 ns | +3.03 ns | +2.95 ns | +2.81 ns |
 | port budgets, HCLK crossing and reset bounds | as specified | sdc, constrained and exceptions pass | pass | pass | pass | pass | pass, bounds 7.0 ns |
-| clk insertion delay, all sinks with SRAM clock pins and spares, slow corner (own check) | 2.7 ns | 1.777 ns | 1.815 ns | 1.812 ns | 1.812 ns | 1.815 ns | 2.285 ns (a spare flip-flop) |
-| clk skew, same sinks, worst corner (own check) | 0.6 ns | 0.309 ns | 0.395 ns | 0.391 ns | 0.391 ns | 0.529 ns | 0.911 ns, FAIL (spare island 26); 0.541 ns in run t07 |
-| static IR drop per rail, fed at the TopMetal2 crossings, with sign-off's power (the whole workload run; for low power the window) | 2% | 0.074% (76.5 mW) | 0.074% (81.4 mW) | 0.125% (82.2 mW) | 0.125% (82.2 mW) | 0.149% (63.33 mW) | 0.138% (73.72 mW) |
+| clk insertion delay, all sinks with SRAM clock pins and spares, slow corner (own check) | 2.7 ns | 1.777 ns | 1.815 ns | 1.812 ns | 1.812 ns | 1.815 ns | 1.847 ns |
+| clk skew, same sinks, worst corner (own check) | 0.6 ns | 0.309 ns | 0.395 ns | 0.391 ns | 0.391 ns | 0.529 ns | 0.541 ns (0.911 ns in run t06) |
+| static IR drop per rail, fed at the TopMetal2 crossings, with sign-off's power (the whole workload run; for low power the window) | 2% | 0.074% (76.5 mW) | 0.074% (81.4 mW) | 0.125% (82.2 mW) | 0.125% (82.2 mW) | 0.149% (63.33 mW) | 0.138% (73.57 mW) |
 | sustained rate, cycles per block (bench run workload) | 242.8 | 192.54 | 192.55 | 192.55 | 192.55 | 192.55 | 192.55 |
 | last product to first requantized level (asserted in the bench) | 8 / 11 cycles | 6 | 9 | 9 | 9 | 9 | 9 |
 | outline, die area | 3:2, 50% of the base netlist; 2,824,000 to 2,825,000 um2 | 2058.3 x 1372.2 um, 2,824,399 um2, 49.86% at synthesis | the same outline, 53.92% at synthesis | the same outline | the same outline | the same outline | the same outline |
 | utilization of the free core on the final DEF (own floorplan check) | 45% to 60% | 53.81% | 58.44% | 59.24% | 59.24% | 55.77% | 56.05% |
+| setup slack through the requantizer and the register block, slow (own check, make region-slack) | low power and 135 MHz: 0.6 ns | - | - | - | - | 1.067 ns | 0.552 ns, FAIL (0.776 ns in run t08, whole sign-off) |
 | frozen against the previous database (sign-off) | as listed | - | ports, pins, pin order, outline of the base | placement, ports, pins, pin order, outline of the final | base layers, ports, pins, pin order, outline, TopVia1 to TopMetal2 of the spares | ports, pins, pin order, outline of the base | ports, pins, pin order, outline of the base |
 | pins, macro orientation, routing layers, scan chains (own checks) | as specified | pass, chains 935/934 | pass, chains 1,027/1,026 | pass, chains 1,030 to 1,050 | pass, chains 1,030 to 1,050 | pass, chains 1,032 to 1,041 | pass, chains 1,032 to 1,041 |
 | spare cells | - | none | none | 49 islands, 954 cells, 1.82 nF of decoupling cells | 25 spares used, 56 nets rerouted (goal 60) | 46 islands, 918 cells, 2.02 nF of decoupling cells | 46 islands, 920 cells |
@@ -33,13 +34,13 @@ Figures come from the release run of release 1.2 recorded in runs/release-3.rst 
 | cells (synthesized; planned about 29,000, ceiling 58,000) | 58,000 | 54,032 | 57,720 | 57,720 | 57,705 | 45,527 | 45,879 |
 | power over the whole workload run, reset and the matrix store's load included (sign-off) | - | 76.5 mW | 81.4 mW | 82.2 mW | 82.2 mW | 56.90 mW (run l02, measurement only) | - |
 | power over 200 to 1,300 us of the workload run, where the engine streams (sign-off) | low power: 66.2 mW | - | - | - | 88.32 mW (run l02's table) | 63.33 mW, 28.3% below ECO 1 | - |
-| power over 200 to 1,120 us of the workload run at 7.407 ns, where the engine streams (sign-off) | 135 MHz: 78.0 mW | - | - | - | - | 72.45 mW scaled to 135 MHz | 73.72 mW |
+| power over 200 to 1,120 us of the workload run at 7.407 ns, where the engine streams (sign-off) | 135 MHz: 78.0 mW | - | - | - | - | 72.45 mW scaled to 135 MHz | 73.57 mW |
 
 The block is flat, so no flat timing across a hierarchy applies.
 
 ## Status
 
-**Release 1.3 is not made.** Its candidate is the speed grade final_fast of run t06 (commit b7e71c8): run t05's layout with the inputs' port buffers moved to their pins. `make REVISION=final_fast signoff-revision SIGNOFF_ARGS="--record -j 3"` in the work checkout gave SIGNOFF OPEN: 29 checks pass, and gatesim's resets run from the all-ones start stays open in signoff/pending, where run resets-1 shows that it follows the locked bench's clock period and not the netlist. Setup is +0.158 ns, hold +0.087 ns, power 73.72 mW against 78.0 mW, region slack 0.623 ns, with no RTL change. One own check failed on t06: the clock tree's skew was 0.911 ns at slow against 0.6 ns, because spare island 26's clock copy hung on a long, loaded leaf wire and came 0.44 ns after the latest register. Run t07 then put each spare clock copy beside its leaf as the leaf's sibling, and the skew on sign-off's extraction is 0.541 ns at slow (own check); that is what `make layouts` now builds for the speed grade, and its whole sign-off has not run, so the 135 MHz column gives t06's figures. Its views pass every check: the models agree with the layout within 11 ps at each corner (t05's missed by up to 20.8 ps on `ahb_wdata[17]`), and the abstract equals the final revision's. `make layouts` in the work checkout rebuilt base, final, the spare-cell database, ECO 1 and the low-power revision byte for byte as released, and their views, rebuilt with the views' timer setting, pass (run views-2). `make signoff` now starts each sign-off run as soon as its layout is built and its measured peak fits (runs memory-1 and memory-2: every configuration is measured); by those runs a clean `make signoff` would take about four and a half hours, bounded by the speed grade's run at 3 threads, which was not tried. The release run was not started.
+**Release 1.3 is not made.** Release run 4 (runs/release-4.rst) cloned commit b96cd05 fresh with an empty HOME and build folder and ran `make signoff SIGNOFF_ARGS="--release -j 3"`, which built all ten databases (each DEF byte for byte the work checkout's) and ran the six sign-off runs by the memory schedule in 3 h 47 min. Base, final, the spare-cell database, ECO 1 and the low-power revision gave SIGNOFF PASS with the release bars, passed every own check and kept release 1.2's figures. The speed grade failed on two items. Its gatesim resets run from the all-ones start is the open item in signoff/pending, which the release bars count as a failure; run resets-1 shows that it follows the locked bench's clock period and not the netlist, so under the locked bench the speed grade cannot pass the release bars. Its own region-slack check also failed: the path out of the requantizer into the VLC output stage kept 0.552 ns against the 0.6 ns reserve (0.623 ns in run t06). Every other figure meets its target: setup +0.167 ns, hold +0.087 ns, power 73.57 mW against 78.0 mW, clock skew 0.541 ns (own check), and every view check passes for all six databases, the speed grade's models within 11 ps. Run t08 (commit 511bc70) found the cause: the flow's region margin covered only paths into the region. Its last layout stage now repairs setup on the paths out of it, and on sign-off's extraction region slack is 0.776 ns, clock skew 0.541 ns, setup +0.167 ns and hold +0.087 ns (partial sign-off). Its whole sign-off in the work checkout (`make REVISION=final_fast signoff-revision SIGNOFF_ARGS="--record -j 10"`) gave SIGNOFF OPEN with only that gatesim item open and every own check passed, and recorded its figures in runs/signoff.csv. Its views and a release run of that commit have not run, so it is the candidate for release 1.3, with the gatesim item as its one listed miss. The low-power revision's database rebuilt byte for byte with the changed stage script.
 
 **Release 1.2** is commit 6919299, with the commit that records it (36da7e4). From a fresh clone of 6919299 with an empty HOME and an empty build folder, `make signoff SIGNOFF_ARGS="--release -j 3"` built all five configurations, each DEF byte for byte the work checkout's, and gave SIGNOFF PASS for each with the release bars, nothing open, and every own check of each passed, in 183 minutes (runs/release-3.rst). In the same clone `make views` and `make views-check` passed for all five databases: the low-power revision's abstract equals the final revision's, and its timing models agree with its layout within 15 ps on every setup and hold arc. The low-power revision (final_lp) draws 63.33 mW over the streaming window against the goal of 66.2 mW and meets every target of the block. Base, final, the spare-cell database and ECO 1 are release 1.1's, rebuilt byte for byte by the same make. The five sign-off runs side by side came within 575 MB of the machine's 47 GB, and an earlier attempt lost one sign-off process to the kernel's memory limit; on a smaller machine, sign off in batches with `SIGNOFF_REVISIONS`.
 
@@ -61,7 +62,7 @@ The spare-cell database is made by a scripted stage on the final revision's rout
 - Mutant survivors that no test reaches: bit 0 of the error saturation compare (flipping it never crosses the 511/512 boundary, checked over all 16,384 values), fetch idle's write-queue term (redundant: a k-induction proof over fetch shows that queued write data implies a counted drain), the bottom-right written flag set early (base only: the flag is always set 29 cycles before its first read), and the clock gate's test enable inverted (only the tile's clock gating changes). Each got a port-visible test, which catches a nearby faulty copy but cannot catch the equivalent mutant.
 - Equivalence of the final netlists with the RTL rests on proof for all but 460 of about 27,000 compare points; those 460, most of them in the dequantizer's step products, rest on 20,000 random cycles.
 - The timing models are checked against the layout's own port timing at each corner within 15 ps (`make views-check`); the tolerance was widened from 10 ps after the final layout's AHB-Lite setup arcs differed by up to 12.5 ps. Arcs on the safe side beyond that are listed by the check and allowed up to 250 ps. Up to release 1.2 the early clock-to-output arcs of `dram_rd_rsp_ready` and `dram_wr_data_last` were up to 230 ps ahead of the layout, because the model's session timed the inputs of their last gate as switching together; both views sessions now time them apart as sign-off does (tools/views_timer.tcl), and the low-power revision's models then agreed within 2.4 ps. The comparison leaves out clock-tree latency, minimum period and pulse width, pin capacitances and limits, and scan shift mode.
-- The LEF abstract keeps the layout tool's full obstructions on Metal1 to Metal5, which overlap the edge pins. `make views-check` routes a port to each of the 454 signal pins of each revision's abstract with the layout tool's router, with the platform's tracks and with the block's own, and needs every net routed and no violation; every database passed on the views built in release-3. A router that does not enter a pin through the obstruction at the block's edge was not tried, and the abstract has no cut-outs around the pins.
+- The LEF abstract keeps the layout tool's full obstructions on Metal1 to Metal5, which overlap the edge pins. `make views-check` routes a port to each of the 454 signal pins of each revision's abstract with the layout tool's router, with the platform's tracks and with the block's own, and needs every net routed and no violation; every database passed on the views built in release-3 and in release run 4. A router that does not enter a pin through the obstruction at the block's edge was not tried, and the abstract has no cut-outs around the pins.
 - An AHB-Lite transfer in the first cycle after `rst_n` ends gets ERROR, as specified; from the 8th `hclk` cycle it completes, and between the two either outcome is allowed.
 - ECO 1 changes nine masks. A net that only gains a pin keeps its wire, but the router still moved the `dequant` program register's Metal5 wire, which has no buffered copy to tap, and one tie net's; neighbouring nets on Metal1 to Metal4 may move aside. Holding every other wire as special wiring was tried and failed (the design review's E8). Only TopVia1 to TopMetal2 and the base layers are held by the frozen check.
 - The spare flip-flops are spread over the chains by proximity, so the chains grew unevenly (1,030 to 1,050, within the 2% balance).
@@ -75,17 +76,17 @@ The spare-cell database is made by a scripted stage on the final revision's rout
 - The low-power layout's last hold repair reads sign-off's extraction of the spare-cell database (`make hold-eco-extract`), so `make layouts` runs that sign-off check as a build step. After detailed routing, up to ten paths into the intermediate store had missed hold at the fast corner by up to 0.11 ns although the flow repairs hold on global routes with 0.1 ns of margin; the cause is the global-route estimate, which charges Metal3 at 0.183 fF/um where the long data wires between the intermediate store's SRAMs extract at about 0.096 fF/um, so their data delay and hold looked up to 0.12 ns better before routing (the design review's R4).
 - The low-power bench runs in sign-off's simulator take about 2.5 to 4 minutes (167 s in run l02) against a budget of 40 s, because of the gated clocks, which makes its gate-level and mutant runs slow.
 - The low-power spare-cell database has 46 islands, 28 of them in the requantizer region, against 49 and 32 in ECO 1's, because the region is narrower for the smaller netlist.
-- The five sign-off runs side by side left 575 MB of the machine's 47 GB in release-3, and the earlier release attempt on the candidate 3e20ba5, at 4 threads a run, lost one sign-off process to the kernel's memory limit. `make signoff` therefore schedules them: the peaks in runs/signoff_memory.csv, measured at the same `-j` (runs memory-1 and memory-2), and the layouts' peak while they run add up to at most 85% of the machine's memory, and a configuration without a measured peak stops it before anything starts. Peaks are sampled every 2 s, so a shorter spike can be missed, and the 15% left over also serves the page cache and any other work on the machine. The speed grade's peak at 3 threads was measured on run t06's layout. The layouts' peak was sampled by a watcher attached to a running `make layouts`, not by the wrapper that the schedule uses.
+- The five sign-off runs side by side left 575 MB of the machine's 47 GB in release-3, and the earlier release attempt on the candidate 3e20ba5, at 4 threads a run, lost one sign-off process to the kernel's memory limit. `make signoff` therefore schedules them: the peaks in runs/signoff_memory.csv, measured at the same `-j` (runs memory-1 and memory-2), and the layouts' peak while they run add up to at most 85% of the machine's memory, and a configuration without a measured peak stops it before anything starts. Peaks are sampled every 2 s, so a shorter spike can be missed, and the 15% left over also serves the page cache and any other work on the machine. The speed grade's peak at 3 threads was measured on run t06's layout (12,181 MB on t07's in release run 4). The layouts' peak was sampled by a watcher attached to a running `make layouts`, not by the wrapper that the schedule uses.
 - The clock skew of the low-power revision is 0.529 ns at slow (own check, l02), within the 0.6 ns limit but closer to it than ECO 1's 0.391 ns.
 
 - Global placement put each input's port buffer beside its logic, up to 1.2 mm from the pin, so the pin carried the wire: up to 0.25 pF and a 0.78 ns slew at slow, and a timing model whose lumped pin capacitance was up to 20.8 ps optimistic on `ahb_wdata[17]` in run t05. The speed grade now moves the 90 buffers further than 100 um from their pins to the pins as `buf_4` (run t06), and its models agree within 11 ps. The released databases keep the old placement: final, the spare-cell database and ECO 1 have `ahb_wdata[18]` setup arcs 11 to 12.5 ps early, inside the 15 ps tolerance (run views-2).
 - The speed grade's resets bench run fails from the all-ones start at gate level (signoff/pending). Run resets-1 shows that it follows the bench's clock period and not the netlist: the released low-power netlist fails the same way at 544.0 ns when the bench clocks it at 7.407 ns, and the speed grade's netlist passes at 8.474 ns. The locked bench takes a DRAM request at a clk edge between its random inputs' end and the reset's assertion 1 ns later, before reset has acted; the bench was not traced to show the edge and the drop side by side.
-- The speed grade's matrix store read keeps +0.158 ns at slow in run t06, without late capture clocks (+0.072 ns with 26 of them in t05). The store's clock pin cannot come much earlier than the nearest tree buffers allow, and in t05 routing took the planned offset back (an upper tree net extracted at 0.260 pF against 0.118 pF estimated); the flow's own estimate of the offset was 0.15 ns off from sign-off's.
-- The speed grade's clock tree failed the own skew check in run t06 (0.911 ns at slow, 0.631 ns typical, against 0.6 ns): the spare stage chose each island's clock source by distance alone and put the copy at its island, and island 26's copy, fed by a leaf that drives 0.311 pF, came 0.44 ns after the latest register. With each copy beside its leaf, fed by the leaf's parent (run t07), the skew is 0.541 ns at slow on sign-off's extraction; the copies' sources are still chosen by distance, not by arrival. Four of the speed grade's seven layouts failed the limit or came within 0.03 ns of it through the spare islands' clock copies (runs t02, t05 and t06).
-- The speed grade's flow keeps repair margins in its own constraints (0.1 ns everywhere, 0.7 ns into the requantizer and register block, 0.6 ns into the tile's products and sums, the register crossing at 6.4 ns), which sign-off does not see; the requantizer's worst path out of the region keeps 0.623 ns against the 0.6 ns reserve (run t06).
-- runs/signoff_memory.csv holds measured peaks at 3 threads for base (11,474 MB), final (12,064 MB), the spare-cell database (11,786 MB), ECO 1 (13,783 MB), final_lp (13,722 MB) and final_fast (14,630 MB), and for the layouts at 8 threads (5,929 MB) (runs memory-1 and memory-2). The speed grade's sign-off took 12,339 s at 3 threads (96 minutes at 7 in t05), so it bounds a clean `make signoff`.
+- The speed grade's matrix store read keeps +0.167 ns at slow in release run 4 (+0.158 ns in run t06), without late capture clocks (+0.072 ns with 26 of them in t05). The store's clock pin cannot come much earlier than the nearest tree buffers allow, and in t05 routing took the planned offset back (an upper tree net extracted at 0.260 pF against 0.118 pF estimated); the flow's own estimate of the offset was 0.15 ns off from sign-off's.
+- The speed grade's clock tree failed the own skew check in run t06 (0.911 ns at slow, 0.631 ns typical, against 0.6 ns): the spare stage chose each island's clock source by distance alone and put the copy at its island, and island 26's copy, fed by a leaf that drives 0.311 pF, came 0.44 ns after the latest register. With each copy beside its leaf, fed by the leaf's parent (run t07), the skew is 0.541 ns at slow on sign-off's extraction; the copies' sources are still chosen by distance, not by arrival. Four of the speed grade's seven layouts failed the limit or came within 0.03 ns of it through the spare islands' clock copies (runs t02, t05 and t06). Run t07 checked the clock tree on sign-off's extraction but not region slack, which the spare stage's rerouting had moved; the release run found it.
+- The speed grade's flow keeps repair margins in its own constraints (0.1 ns everywhere, 0.7 ns into the requantizer and register block, 0.6 ns into the tile's products and sums, the register crossing at 6.4 ns), which sign-off does not see. The region's margin sits on its own registers' clock pins and so covered only the paths into it: the path out of the requantizer into the VLC output stage fell to 0.552 ns on t07's database (release run 4). Run t08 gives the registers that those paths end at the same margin in the last layout stage and repairs setup there, on sign-off's extraction (0.776 ns); the flow's earlier stages still repair those paths to the general margin only.
+- runs/signoff_memory.csv holds measured peaks at 3 threads for base (11,474 MB), final (12,064 MB), the spare-cell database (13,965 MB, release run 4; 11,786 MB in memory-1), ECO 1 (13,783 MB), final_lp (13,722 MB) and final_fast (14,630 MB), and for the layouts at 8 threads (5,929 MB). A peak varies from run to run by up to 2.2 GB, so the table keeps the highest measured. Release run 4 took 3 h 47 min by the schedule, and the machine's available memory never fell below 16.8 GB.
 
-signoff/pending holds one open item, the speed grade's resets run from the all-ones start.
+signoff/pending holds one open item, the speed grade's resets run from the all-ones start. Because the bench is locked, the speed grade cannot pass the release bars while it stays open.
 
 ## Building and testing
 
