@@ -326,7 +326,7 @@ The plan for the 135 MHz speed grade was reviewed in the same way before any of 
      - The matrix store's read has about 0 ns with a balanced tree: 7.407 - 0.25 - 6.80 - 0.29 = +0.07 ns, less the derate on the unshared clock branches.
      - serious
      - The store's clock pin is aimed ahead of its earliest capture register from the first clock-tree run, from any buffer of the ungated tree, with the offset inside the skew limit over every sink. Where sign-off's extraction of the spare-cell database still shows a capture register under 0.1 ns of setup, the last hold repair gives it a later clock on a buffer of its own. The setup of the store's address, data and enables is timed against the earlier clock like any path.
-     - Run t01 (the miss with a balanced tree, -0.053 ns), runs t02 to t05 (the pin's and the registers' arrivals), sign-off's setup at slow and the own clock-tree check (run t05; in run t06 the read keeps +0.158 ns without late capture clocks, and the clock-tree check failed through a spare island's clock copy, 0.911 ns of skew; with the copies beside their leaves, run t07, the check passes at 0.541 ns on sign-off's extraction, before a whole sign-off of that database).
+     - Run t01 (the miss with a balanced tree, -0.053 ns), runs t02 to t05 (the pin's and the registers' arrivals), sign-off's setup at slow and the own clock-tree check (run t05; in run t06 the read keeps +0.158 ns without late capture clocks, and the clock-tree check failed through a spare island's clock copy, 0.911 ns of skew; with the copies beside their leaves, run t07, the check passes at 0.541 ns on sign-off's extraction, and so it did in release run 4 and run t08, where the read keeps +0.167 ns).
    * - S3
      - An exact latency assertion of 10 after a multiplier stage could be wrong on every inter block, depending on where the count starts.
      - minor
