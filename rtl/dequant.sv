@@ -462,6 +462,7 @@ module dequant
     end
   end
 
-  assign idle = (mb_count == 2'd0) & (reserved == 4'd0);
+  // a macroblock waiting for its next block's levels leaves the unit idle
+  assign idle = (reserved == 4'd0) & ((mb_count == 2'd0) | ~block_received);
 
 endmodule

@@ -7,7 +7,7 @@ module fetch
   input  logic                fetch_mb_valid,
   output logic                fetch_mb_ready,
   input  fetch_mb_t           fetch_mb,
-  input  logic [SEQ_BITS-1:0] alloc_count,
+  input  logic [SEQ_BITS-1:0] received_count,
   output logic [SEQ_BITS-1:0] retire_count,
   input  logic                quant_done,
   output logic                dram_rd_req_valid,
@@ -268,8 +268,8 @@ module fetch
   logic signed [17:0] walk_index;
   logic [24:0]        walk_base;
   logic [SEQ_BITS-1:0] walk_seq;
-  logic [SEQ_BITS-1:0] alloc_ahead;
-  logic               allocated;
+  logic [SEQ_BITS-1:0] received_ahead;
+  logic               received;
   logic [1:0]         walk_plane;
   logic               walk_chroma;
   logic [9:0]         pixel_x;
@@ -283,8 +283,8 @@ module fetch
   logic signed [17:0] index_step;
 
   assign walk_seq = mb.first_seq + SEQ_BITS'(walk_block);
-  assign alloc_ahead = alloc_count - walk_seq - SEQ_BITS'(1);
-  assign allocated = !alloc_ahead[SEQ_BITS-1];
+  assign received_ahead = received_count - walk_seq - SEQ_BITS'(1);
+  assign received = !received_ahead[SEQ_BITS-1];
   assign walk_plane = plane_of(walk_block[2], walk_block[0]);
   assign walk_chroma = walk_block[2];
 
@@ -364,9 +364,9 @@ module fetch
           end
         end
 
-        // window start in half-pels
+        // window start in half-pels, once the block's levels are all in the hold buffer
         WALK_BLOCK: begin
-          if (allocated) begin
+          if (received) begin
             window_x <= 14'(signed'({1'b0, pixel_x, 1'b0})) + 14'(vector_x);
             window_y <= 14'(signed'({1'b0, pixel_y, 1'b0})) + 14'(vector_y);
             walk_state <= WALK_INDEX;
@@ -460,7 +460,18 @@ module fetch
   fill_t      fill_new;
   fill_t      fill_head;
 
-  assign dram_rd_rsp_ready = fill_count != 2'd2;
+  // read data is refused until the first cycle after reset
+  logic rsp_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_open <= 1'b0;
+    end else begin
+      rsp_open <= 1'b1;
+    end
+  end
+
+  assign dram_rd_rsp_ready = rsp_open && (fill_count != 2'd2);
   assign fill_push = dram_rd_rsp_valid && dram_rd_rsp_ready;
   assign read_pop = fill_push && dram_rd_rsp_last;
 
@@ -679,8 +690,16 @@ module fetch
     end
   end
 
-  assign idle = (mb_count == 2'd0) && (walk_state == WALK_START) && (read_count == 4'd0) &&
-                (fill_count == 2'd0) && (tile_count == 3'd0) && (drain_count == 3'd0) &&
-                (out_count == 2'd0) && (writes_outstanding == 5'd0);
+  // a macroblock whose next block has not arrived does not keep the unit busy
+  logic walk_waiting;
+  logic walk_quiet;
+  logic drain_quiet;
+
+  assign walk_waiting = (walk_state == WALK_BLOCK) && !received;
+  assign walk_quiet = walk_waiting || ((walk_state == WALK_START) && (mb_count == 2'd0));
+  assign drain_quiet = (drain_state == DRAIN_WAIT) && !drain_ready && (coded_ready == 5'd0) && (copied_ready == 5'd0);
+
+  assign idle = walk_quiet && drain_quiet && (read_count == 4'd0) && (fill_count == 2'd0) &&
+                (tile_count == 3'd0) && (out_count == 2'd0) && (writes_outstanding == 5'd0);
 
 endmodule

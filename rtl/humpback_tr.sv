@@ -364,7 +364,7 @@ module humpback_tr
     .fetch_mb_valid     (fetch_mb_valid),
     .fetch_mb_ready     (fetch_mb_ready),
     .fetch_mb           (fetch_mb),
-    .alloc_count        (alloc_count),
+    .received_count     (received_count),
     .retire_count       (retire_count),
     .quant_done         (quant_done),
     .dram_rd_req_valid  (dram_rd_req_valid),

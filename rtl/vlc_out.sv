@@ -105,6 +105,7 @@ module vlc_out
     end
   end
 
-  assign idle = ~item_valid & (beats_left == 7'd0) & ~vlc_valid;
+  // a macroblock's levels still to come are not in flight
+  assign idle = ~item_valid & (packed_count == 2'd0) & ~vlc_valid;
 
 endmodule

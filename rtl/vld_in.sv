@@ -277,6 +277,7 @@ module vld_in
   assign table_wr_index = head[59:56];
   assign table_wr_data = head[31:0];
 
-  assign idle = (in_count == 2'd0) & ~in_macroblock & ~hold_wr_valid & ~out_item_valid & ~fetch_mb_valid & ~quant_mb_valid;
+  // inside a macroblock, the beats still to come are not in flight
+  assign idle = (in_count == 2'd0) & ~hold_wr_valid & ~out_item_valid & ~fetch_mb_valid & ~quant_mb_valid;
 
 endmodule
