@@ -262,6 +262,7 @@ Registers are 32 bits wide and read as written; bits not listed read 0 and ignor
      - none
      - shift-matrix store: word w, half h at 0x1000 + 8 w + 4 h; h = 0 is bits 31:0
 
+A write to STATUS or BLOCKS gets an OKAY response and changes nothing.
 Clearing run stops the input stream after the beat in flight; every block already taken is completed. The engine is stopped when run is 0 and STATUS idle is 1. The shift-matrix store can be read and written only while the engine is stopped; an access at any other time gets an ERROR response and leaves the store unchanged. The store is not reset.
 
 AHB-Lite transfers
