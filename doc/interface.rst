@@ -268,7 +268,7 @@ Clearing run stops the input stream after the beat in flight; every block alread
 AHB-Lite transfers
 ------------------
 
-``ahb_readyout`` is high while the slave is idle. A transfer to a register or the store holds ``ahb_readyout`` low in its data phase until it is performed in the ``clk`` domain, and ends with an OKAY response and, for a read, its data. An ERROR response takes two cycles, the first with ``ahb_readyout`` low. Transfers are performed one at a time in their bus order.
+``ahb_readyout`` is high while the slave is idle. A transfer to a register or the store holds ``ahb_readyout`` low in its data phase until it is performed in the ``clk`` domain, and ends with an OKAY response and, for a read, its data. Unless a reset is asserted in its data phase, such a transfer ends within 14 ``hclk`` cycles of the edge that samples its address phase, whatever its response, so it has at most 13 wait states (Humpback-tr specification, Clocks, resets and the register crossing). An ERROR response takes two cycles, the first with ``ahb_readyout`` low. Transfers are performed one at a time in their bus order.
 
 Outcomes where requests meet
 ----------------------------

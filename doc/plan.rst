@@ -281,6 +281,30 @@ A transfer crosses as a request toggle with its address, direction and write dat
 
 ``rst_n`` must stay low for at least 16 ``clk`` cycles and 8 ``hclk`` cycles (135.6 ns at the functional periods), so that the ``hclk`` half sees the reset and clears its toggle before the ``clk`` half leaves reset. ``hresetn`` must stay low for at least 8 ``hclk`` cycles. While ``hresetn`` is low the ``clk`` domain runs on. ``rst_n`` resets the whole ``clk`` domain: every queue, slot, table, register and outstanding DRAM request is dropped, and the chip resets the memory controller's port and the VLD and VLC ends of both streams with it (Integration notes, Resets).
 
+The wait states of a transfer follow from the crossing, in the worst phase of the two clocks (periods Tclk and Thclk). Counting ``hclk`` edges from the one that samples the address phase (edge 0):
+
+* The ``hclk`` half flips the request toggle at edge 1, or as late as edge 3 in the first transfer after ``hresetn`` ends, while its synchronizers refill.
+* The toggle reaches the ``clk`` half within the crossing bound B (8.0 ns, 7.0 ns in the speed grade) and is taken by a ``clk`` edge within one period. It leaves the synchronizer two edges later, the request is taken at the next edge, and the acknowledge toggle flips at the one after. That is 5 ``clk`` periods from the toggle's arrival for a register access or a store write, and 8 for a store read, which waits three more edges for the SRAM and its capture register.
+* The acknowledge reaches the ``hclk`` half within B, is taken by the next ``hclk`` edge and leaves the synchronizer two edges later. ``ahb_readyout`` rises at the next edge, and the transfer ends at the edge after, 4 edges after the one that took the acknowledge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - acknowledge at the ``hclk`` half by, in Thclk after edge 0, 118 MHz / 135 MHz
+     - transfer ends by edge, 118 MHz / 135 MHz
+   * - register, store write
+     - 1 + (2B + 5 Tclk) / Thclk = 5.38 / 4.83
+     - 10 / 9
+   * - store read
+     - 1 + (2B + 8 Tclk) / Thclk = 7.28 / 6.49
+     - 12 / 11
+   * - store read, first transfer after ``hresetn``
+     - 3 + (2B + 8 Tclk) / Thclk = 9.28 / 8.49
+     - 14 / 13
+
+An access that the ``clk`` half refuses (an address not listed, a store or table access while the engine runs) ends one edge after the register row, for the first cycle of its ERROR response. With no delay on the crossing, as in RTL simulation, the three rows end at edges 9, 11 and 13 at 118 MHz and 8, 10 and 12 at 135 MHz. A transfer therefore ends within 14 ``hclk`` cycles of edge 0, 13 of them wait states. A fall of ``rst_n`` in the data phase can end it with ERROR one edge later.
+
 Modes and scan
 --------------
 
@@ -332,7 +356,7 @@ Offset tables
 
 Two tables of 64 4-bit offsets, one for intra and one for non-intra blocks, replace the two offsets of OFFSET. The requantizer takes the offset o of each coefficient from the table of the block's kind at the coefficient's raster position (v, u), whatever the scan, and uses it in the rounding of the base revision unchanged. The tables lie in the ``clk`` domain, reset to 8 in every entry with ``rst_n`` (the base revision's OFFSET reset), and are not touched by ``hresetn``.
 
-A table is 256 bits, so software rewrites it in eight AHB-Lite writes of about 14 ``clk`` cycles each through the crossing. A block requantized between two of them would take old entries at some positions and new ones at others, and an ``hresetn`` between them would leave a half-new table. Table writes are therefore performed only while the engine is stopped, as the shift-matrix store's are, and any other write gets an ERROR response and leaves the table unchanged. Reads are served at any time. The register map is in the Humpback-tr interface document.
+A table is 256 bits, so software rewrites it in eight AHB-Lite writes through the crossing. A block requantized between two of them would take old entries at some positions and new ones at others, and an ``hresetn`` between them would leave a half-new table. Table writes are therefore performed only while the engine is stopped, as the shift-matrix store's are, and any other write gets an ERROR response and leaves the table unchanged. Reads are served at any time. The register map is in the Humpback-tr interface document.
 
 Isolated levels
 ~~~~~~~~~~~~~~~
@@ -386,7 +410,7 @@ The sample is copied as the block's first level leaves the look-ahead, and the z
 Writes while the engine runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-KEEP_ISOLATED can be written at any time, unlike the offset tables, because each block takes its bit at one instant. A write is performed in the ``clk`` domain at a time that depends on the phase of the two clocks, within the transfer's data phase. A block whose setting is sampled before that cycle takes the old setting, and one sampled after it takes the new one. The samples of two blocks are at least 64 cycles apart, since the requantizer issues one coefficient a cycle, while a transfer takes about 10 ``hclk`` cycles (16 ``clk`` cycles). At most one block therefore meets a write: it takes the old or the new setting whole, and every later block takes the new one. Software that needs a change to apply from a known block writes it while the engine is stopped.
+KEEP_ISOLATED can be written at any time, unlike the offset tables, because each block takes its bit at one instant. A write is performed in the ``clk`` domain at a time that depends on the phase of the two clocks, within the transfer's data phase. A block whose setting is sampled before that cycle takes the old setting, and one sampled after it takes the new one. The samples of two blocks are at least 64 cycles apart, since the requantizer issues one coefficient a cycle, while a transfer lasts at most 14 ``hclk`` cycles (Clocks, resets and the register crossing), 187 ns or fewer than 26 ``clk`` cycles. At most one block therefore meets a write: it takes the old or the new setting whole, and every later block takes the new one. Software that needs a change to apply from a known block writes it while the engine is stopped.
 
 Verification
 ~~~~~~~~~~~~
