@@ -301,6 +301,8 @@ Outcomes where requests meet
    * - read of the first picture's blocks and the previous reference picture's writes
      - the first inter or copied block of each picture reads nothing until every earlier block's write is acknowledged
 
+The n-th ``hclk`` cycle after ``rst_n`` rises is the one whose address phase is sampled at the n-th rising edge of ``hclk`` after the rise.
+
 Final revision
 --------------
 
