@@ -212,7 +212,7 @@ Every item leaves in the order in which it arrived. A header leaves with bits 52
 DRAM links
 ----------
 
-Addresses are byte addresses. Every request is for 16 beats (``beats`` = 16) at a 128-byte-aligned address. Read data returns in request order, 16 beats per request, with ``last`` on the 16th; at most eight read requests are outstanding. Write requests and write data are independent channels; the data of each request is 16 beats with ``last`` on the 16th, and the data of request n is never sent before request n. ``dram_wr_ack`` pulses once for each write request once its data is in DRAM, in request order. The memory controller's port is reset together with ``rst_n``, so no response of a request issued before a reset arrives after it.
+Addresses are byte addresses. Every request is for 16 beats (``beats`` = 16) at a 128-byte-aligned address. Read data returns in request order, 16 beats per request, with ``last`` on the 16th; at most eight read requests are outstanding. A read request is outstanding from the cycle in which it is accepted through the cycle in which its last beat moves. Write requests and write data are independent channels; the data of each request is 16 beats with ``last`` on the 16th, and the data of request n is never sent before request n. ``dram_wr_ack`` pulses once for each write request once its data is in DRAM, in request order. The memory controller's port is reset together with ``rst_n``, so no response of a request issued before a reset arrives after it.
 
 An error block in DRAM is 16 beats. Beat j holds column j/2 (integer division), rows 4(j mod 2) to 4(j mod 2) + 3 of the block in the DCT domain, one 16-bit two's-complement value per row, row 4(j mod 2) + n in bits 16n + 15 to 16n.
 
