@@ -214,6 +214,8 @@ DRAM links
 
 Addresses are byte addresses. Every request is for 16 beats (``beats`` = 16) at a 128-byte-aligned address. Read data returns in request order, 16 beats per request, with ``last`` on the 16th; at most eight read requests are outstanding. A read request is outstanding from the cycle in which it is accepted through the cycle in which its last beat moves. Write requests and write data are independent channels; the data of each request is 16 beats with ``last`` on the 16th, and the data of request n is never sent before request n. ``dram_wr_ack`` pulses once for each write request once its data is in DRAM, in request order. The memory controller's port is reset together with ``rst_n``, so no response of a request issued before a reset arrives after it.
 
+The memory controller may make one channel wait for another, one such coupling at a time: read data for the acknowledges of earlier writes, acknowledges for outstanding reads, write requests for outstanding reads, or read requests for unacknowledged writes.
+
 An error block in DRAM is 16 beats. Beat j holds column j/2 (integer division), rows 4(j mod 2) to 4(j mod 2) + 3 of the block in the DCT domain, one 16-bit two's-complement value per row, row 4(j mod 2) + n in bits 16n + 15 to 16n.
 
 An error frame holds 8,100 blocks: luma at index 90 y + x (x 0 to 89, y 0 to 59), Cb at 5,400 + 45 y + x and Cr at 6,750 + 45 y + x (x 0 to 44, y 0 to 29). Block index i lies at base + 128 i. Each frame must have 1 MiB (8,192 blocks) allocated, since a window at the right or bottom edge can read up to 46 blocks past the last one.
