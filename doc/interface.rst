@@ -178,7 +178,7 @@ After a header that is not skipped, the next 96 beats are the levels of blocks 0
      - vertical vector
      - two's complement, half-pel units, luma
 
-A scale field of 0 is read as 1. The motion vector and the read frame are ignored in intra macroblocks. In a skipped macroblock of a P picture the read frame names the error frame whose co-located blocks are copied (the vector is ignored and taken as zero). A skipped macroblock of a B picture has no effect beyond its header.
+A picture may hold any of its 1,350 macroblock positions, each at most once, in any order. A scale field of 0 is read as 1. The motion vector and the read frame are ignored in intra macroblocks. In a skipped macroblock of a P picture the read frame names the error frame whose co-located blocks are copied (the vector is ignored and taken as zero). A skipped macroblock of a B picture has no effect beyond its header.
 
 .. list-table:: Weighting-matrix beat
    :header-rows: 1
