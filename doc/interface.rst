@@ -287,7 +287,7 @@ Outcomes where requests meet
    * - weighting-matrix beat behind blocks of either program
      - held until those blocks are requantized, then applied
    * - AHB-Lite write to OFFSET while blocks are in flight
-     - a block takes its offsets as its first coefficient is requantized; the order of the write and a block is otherwise free
+     - a block takes its offsets as its first coefficient is requantized, after the block's last level beat is taken and before its first level beat leaves; the order of the write and a block is otherwise free
    * - AHB-Lite write to ERRBASE while blocks are in flight
      - a block's addresses use the base as fetch reaches the block; software changes a base only while the engine is stopped
    * - AHB-Lite transfer while ``rst_n`` is asserted
@@ -372,7 +372,7 @@ ECO 1 has the ports, streams, DRAM links and registers of the final revision, an
      - 0
      - bit 0 keeps the isolated levels of program 0, bit 1 those of program 1
 
-While bit p is set, no level of a program p block is zeroed by the isolated-level rule. Everything else in the output stream and the error blocks is as in the final revision. Each block takes the bit of its own program once, as its first coefficient is requantized (Humpback-tr specification, ECO 1). ``rst_n`` clears both bits, and ``hresetn`` leaves them. The register can be written at any time.
+While bit p is set, no level of a program p block is zeroed by the isolated-level rule. Everything else in the output stream and the error blocks is as in the final revision. Each block takes the bit of its own program once, as its first coefficient is requantized (Humpback-tr specification, ECO 1). That moment lies after the block's last level beat is taken and before its first level beat leaves. ``rst_n`` clears both bits, and ``hresetn`` leaves them. The register can be written at any time.
 
 .. list-table::
    :header-rows: 1
