@@ -292,6 +292,8 @@ Outcomes where requests meet
      - a block's addresses use the base as fetch reaches the block; software changes a base only while the engine is stopped
    * - AHB-Lite transfer while ``rst_n`` is asserted
      - ERROR, nothing written
+   * - AHB-Lite transfer in its data phase when ``rst_n`` falls
+     - ERROR, or OKAY if the transfer was performed before the reset, a read then returning the value from before the reset. A register that it wrote holds its reset value afterwards, and the store keeps a word that it wrote.
    * - ``hresetn`` asserted during a transfer
      - the transfer is dropped if it has not been performed; a write already performed stays
    * - AHB-Lite transfer in the first cycle after ``hresetn`` ends
