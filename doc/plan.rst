@@ -56,7 +56,7 @@ An interpolated macroblock of a B picture takes the predicted error of the one r
 Reference windows
 -----------------
 
-Luma block b of macroblock (x, y) starts at pixel (16x + 8 (b mod 2), 16y + 8 (b div 2)), with the macroblock's vector (vx, vy) in half-pels. Chroma blocks start at (8x, 8y), with the vector (vx / 2, vy / 2) truncated toward zero. The window's start in half-pels is X = 2 px + vx, Y = 2 py + vy. Its top-left reference block is (X >> 4, Y >> 4) (arithmetic shift) and the half-pel offsets are dx = X mod 16, dy = Y mod 16. The four reference blocks are (bx + j, by + i) for i, j in 0 and 1, block (i, j) in bank 2 ((by + i) mod 2) + ((bx + j) mod 2), so the four lie in four different banks. A block beyond the picture's edge is read from the frame layout as its index gives; its weight is zero whenever the vector lies inside the picture, as ISO/IEC 13818-2 requires.
+Luma block b of macroblock (x, y) starts at pixel (16x + 8 (b mod 2), 16y + 8 (b div 2)), with the macroblock's vector (vx, vy) in half-pels. Chroma blocks start at (8x, 8y), with the vector (vx / 2, vy / 2) truncated toward zero. The window's start in half-pels is X = 2 px + vx, Y = 2 py + vy. Its top-left reference block is (X >> 4, Y >> 4) (arithmetic shift) and the half-pel offsets are dx = X mod 16, dy = Y mod 16. The four reference blocks are (bx + j, by + i) for i, j in 0 and 1, block (i, j) in bank 2 ((by + i) mod 2) + ((bx + j) mod 2), so the four lie in four different banks. A block beyond the picture's edge is read from the frame layout as its index gives; its weight is zero whenever the vector lies inside the picture, as ISO/IEC 13818-2 requires. Fetch reads all four blocks of every inter block's window, those of weight zero included.
 
 Each error value is saturated to the 10-bit range [-512, 511] as a bank is filled, so that a frame that was never written cannot overflow the tile.
 
