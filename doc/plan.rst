@@ -363,7 +363,7 @@ Isolated levels
 
 After rounding and the 2,047 limit, a level L of magnitude 1 is zeroed when the coefficient's zigzag position is 16 or later and the three levels before it and the three after it in the block's transmission order all requantize to zero. The rule reads:
 
-* The position test uses the zigzag position of the coefficient's raster position (v, u) in both scans. In an alternate-scan block, indices 20, 21 and 22 are raster (0, 3), (1, 3) and (0, 4), zigzag positions 6, 13 and 14, so a lone level there is kept, while indices 13 and 14 are raster (7, 0) and (7, 1), zigzag positions 35 and 36, and can be zeroed. The first alternate index that can be zeroed is 11, raster (5, 0), zigzag position 21.
+* The position test uses the zigzag position of the coefficient's raster position (v, u) in both scans. In an alternate-scan block, indices 20, 21 and 22 are raster (0, 3), (1, 3) and (0, 4), zigzag positions 6, 13 and 14, so a lone level there is kept, while indices 13 and 14 are raster (7, 0) and (7, 1), zigzag positions 35 and 36, and can be zeroed. The first alternate index that can be zeroed is 11, raster (5, 0), zigzag position 20.
 * The neighbours are the levels at scan indices i - 3 to i - 1 and i + 1 to i + 3 in the order in which the block's levels arrive, which is zigzag order only in a zigzag-scanned block. The requirement budgets three extra cycles for a three-level look-ahead, and neighbours in zigzag order would arrive up to 28 levels apart in an alternate-scan block.
 * A neighbour counts as zero when its own level, after rounding and the limit, is zero. A neighbour that the rule itself zeroes still counts with its level before the rule, so two magnitude-1 levels two apart are both kept.
 * Neighbours past index 63 count as zero. The block's last level flushes the look-ahead: index 63 leaves without waiting for the next block, a weighting-matrix beat or a picture fence.
