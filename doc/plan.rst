@@ -8,7 +8,23 @@ The ports, beat formats and registers are in the Humpback-tr interface document.
 Throughput
 ----------
 
-Two programs give 2 x 1,350 macroblocks x 6 blocks x 30 frames = 486,000 blocks/s. At 118 MHz (8.474 ns) that is 242.8 cycles per block. The tile forms 3,072 products for an inter block whose window overlaps four reference blocks. With 16 multipliers that is 192 cycles, which leaves 50 cycles per block for stalls. Every other unit handles a block in at most 64 cycles of its own port, so the tile sets the rate.
+Two programs give 2 x 1,350 macroblocks x 6 blocks x 30 frames = 486,000 blocks/s. At 118 MHz (8.474 ns) that is 242.8 cycles per block. The tile forms 3,072 products for an inter block whose window overlaps four reference blocks. With 16 multipliers that is 192 cycles, which leaves 50 cycles per block for stalls. With DRAM always ready, a stream of one kind of block runs at these rates, each within 242.8 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - cycles per block
+   * - inter
+     - about 194
+   * - intra, I and P pictures
+     - 95 to 101
+   * - intra, B pictures
+     - about 64
+   * - copied
+     - about 38
+
+The error blocks of intra blocks in I and P pictures are written to DRAM in pairs, with about 130 idle cycles between pairs.
 
 The testbench measures the sustained rate on a stream of inter blocks whose vectors have a half-pel part in both axes, as cycles from the first accepted input beat to the last output beat, divided by the number of blocks (``FIGURE block_cycles``). The limit is 242.8.
 
