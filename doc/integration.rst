@@ -143,7 +143,25 @@ The block's supply pins are TopMetal1 vertical straps, 5 um wide and 100 um apar
 Scan
 ----
 
-Scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, balanced within 0.2%: 935 and 934 flip-flops in the base revision, 1,027 and 1,026 in the final one. ``test_mode`` takes every reset pin past the reset synchronizers, and ``scan_en`` selects the scan inputs and opens the tile's clock gate. Chain 7 starts with the 91 ``hclk`` flip-flops and reaches its ``clk`` flip-flops through a lockup latch (``scan_lockup_latch``), so both clocks must come from one tester source in shift. Shift runs at 25 MHz. No chain ends on a synchronizer's first stage.
+Scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, balanced within 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - longest chain (flip-flops)
+   * - base
+     - 935
+   * - final
+     - 1,027
+   * - spare-cell database, ECO 1
+     - 1,050
+   * - low-power revision
+     - 1,041
+   * - speed grade
+     - 1,041
+
+``test_mode`` takes every reset pin past the reset synchronizers, and ``scan_en`` selects the scan inputs and opens the tile's clock gate. Chain 7 starts with the 91 ``hclk`` flip-flops and reaches its ``clk`` flip-flops through a lockup latch (``scan_lockup_latch``), so both clocks must come from one tester source in shift. Shift runs at 25 MHz. No chain ends on a synchronizer's first stage.
 
 Offset tables (final revision)
 ------------------------------
@@ -155,7 +173,7 @@ Spare cells and ECO 1
 
 Release 1.1 adds two databases of the final revision. The spare-cell database is the final revision's layout with 49 spare islands and decoupling cells in its free rows (Humpback-tr specification, ECO 1, Spare cells), and is the final revision's candidate for the base layers. The ECO 1 database is made from it in metal alone. Both have the final revision's outline, pins and SRAM places, and their abstracts equal the final revision's line for line (``make views-check``), so the chip's floorplan and routing do not change. ``make views`` builds their views into ``build/views/final_spares`` and ``build/views/final_eco1``. The base revision has no spare cells.
 
-ECO 1 changes nine masks, Metal1 to Metal5 and Via1 to Via4 (run e03). Every base layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of the spare-cell database. Scan chains are 1,030 to 1,050 flip-flops long in both databases, because two spare flip-flops of each island sit in a chain, and the chains' order of flip-flops is the same in both.
+ECO 1 changes nine masks, Metal1 to Metal5 and Via1 to Via4 (run e03). Every base layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of the spare-cell database. Two spare flip-flops of each island sit in a scan chain, so the chains are longer than the final revision's (Scan), and their order of flip-flops is the same in both databases.
 
 Software that uses ECO 1 writes KEEP_ISOLATED (0x030) with bit p set to keep the isolated levels of program p. The one block that takes its setting while a write is performed gets the old or the new setting whole, depending on the clocks' phase, and every later block gets the new one. A change that must apply from a known block is written while the engine is stopped. On release 1.0's final revision the address answers ERROR, so software can tell the two apart.
 
@@ -164,7 +182,7 @@ Low-power revision (release 1.2)
 
 Release 1.2 adds the low-power revision, final_lp: ECO 1's function with register clock gating, laid out anew in the base revision's floorplan with spare islands (Humpback-tr specification, Low-power revision). It is a drop-in for ECO 1's slot. Outline, pins, pin order, SRAM places and supply straps are the base revision's, which sign-off's frozen check compares. ``make views`` builds its views into ``build/views/final_lp``, and ``make views-check`` compares its abstract with the final revision's. In release-3 both passed on the released layout: the abstract equals the final revision's line for line, and the timing models agree with the layout within 15 ps on every setup and hold arc. In release-3 the early clock-to-output arcs of ``dram_rd_rsp_ready`` and ``dram_wr_data_last`` came out earlier in the model than in the layout, by up to 230 ps at the slow corner (129 ps typical, 82 ps fast), because the model's session timed the inputs of their last gate, bits of one counter, as switching together. Both views sessions now time them apart, as sign-off does, and the low-power revision's models then agree with its layout within 2.4 ps on every clock-to-output arc. Ports, registers and software behaviour are ECO 1's, cycle for cycle.
 
-The chip sees a different clock load: 1,535 clock gates and 1,323 free flip-flops hang on the ``clk`` tree in place of about 8,200 flip-flops, so the tree has 762 buffers against ECO 1's 1,373. Insertion delay is 1.815 ns and skew 0.529 ns over every ``clk`` sink at the slow corner (run l02). Power over the streaming window is 63.33 mW, and 56.90 mW over the whole workload, against ECO 1's 88.32 mW and 82.2 mW, and the static drop is 0.149% at the same feed points. Scan is unchanged for the tester: eight chains, ``scan_en`` opens every gate in shift, and chain 7 starts with the ``hclk`` flip-flops behind the lockup latch.
+The chip sees a different clock load: 1,535 clock gates and 1,323 free flip-flops hang on the ``clk`` tree in place of about 8,200 flip-flops, so the tree has 762 buffers against ECO 1's 1,373. Insertion delay is 1.815 ns and skew 0.529 ns over every ``clk`` sink at the slow corner (run l02). Power over the streaming window is 63.33 mW, and 56.90 mW over the whole workload, against ECO 1's 88.32 mW and 82.2 mW, and the static drop is 0.149% at the same feed points. Its eight scan chains are 1,032 to 1,041 flip-flops long, ``scan_en`` opens every gate in shift, and chain 7 starts with the ``hclk`` flip-flops behind the lockup latch.
 
 Speed grade (final_fast)
 ------------------------

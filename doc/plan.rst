@@ -468,7 +468,7 @@ The spare flip-flops are clocked, reset and scanned like their neighbours, so th
 
 - clock: a leaf of the ``clk`` tree without a clock gate, with room for two more loads under the fanout limit of 8, among the 40 nearest flip-flops; where no leaf nearby has room, a copy of a leaf's buffer on the same parent net drives the island (23 islands).
 - reset and scan enable: the nets of the same kind of one of those flip-flops, never a tie cell's net, so that a spare that becomes a register resets with ``rst_n`` like the rest of the ``clk`` domain.
-- chain: the two flip-flops go ahead of one flip-flop of a chain near the island, the chain that has taken the fewest spares among the 300 nearest chain flip-flops, so that the chains stay within 2% (1,030 to 1,050 flip-flops).
+- chain: the two flip-flops go ahead of one flip-flop of a chain near the island, the chain that has taken the fewest spares among the 300 nearest chain flip-flops, so that the chains stay within 2%.
 - data input: tied low until a change uses the flip-flop.
 
 A spare flip-flop that a change uses keeps its clock, reset, scan enable and chain place and takes the register's name, so the chain report only renames it.
