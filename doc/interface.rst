@@ -265,7 +265,7 @@ Registers are 32 bits wide and read as written; bits not listed read 0 and ignor
      - shift-matrix store: word w, half h at 0x1000 + 8 w + 4 h; h = 0 is bits 31:0
 
 A write to STATUS or BLOCKS gets an OKAY response and changes nothing.
-Clearing run stops the input stream after the beat in flight; every block already taken is completed. The engine is stopped when run is 0 and STATUS idle is 1. The shift-matrix store can be read and written only while the engine is stopped; an access at any other time gets an ERROR response and leaves the store unchanged. The store is not reset.
+Clearing run stops the input stream after the beat in flight. Every block whose 16 level beats have been taken is completed: its levels leave and, in an I or P picture, its error block is written and acknowledged. A block whose level beats have not all been taken, and the rest of its macroblock, wait at the input. They read no DRAM, use neither the tile nor the shift-matrix store, send nothing, and are not counted by STATUS idle. The engine is stopped when run is 0 and STATUS idle is 1, which follows without further input once the completed blocks have left. When run is set again, the waiting blocks take their remaining beats and go on as blocks that arrive after the stop. A write to the shift-matrix store, ERRBASE, OFFSET or the offset tables made while they wait therefore applies to them, as it does to every later block, while the macroblock keeps the header fields that it was taken with. The shift-matrix store can be read and written only while the engine is stopped; an access at any other time gets an ERROR response and leaves the store unchanged. The store is not reset.
 
 AHB-Lite transfers
 ------------------

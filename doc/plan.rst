@@ -63,6 +63,8 @@ Data flow
 
 Every block moves through the units in stream order. A block gets a sequence number when ``vld_in`` allocates it, modulo 32, and uses slot (sequence mod 16) in the hold buffer, in each reference bank and in the write-back buffer. A slot is allocated when the block's first level beat arrives (all six at once for a copied macroblock) and freed when ``fetch`` retires the block, after its error block has been read out of the write-back buffer or, for a picture that writes no errors, after it has been requantized. At most 16 blocks are in flight.
 
+``fetch`` starts an inter block's window once all 16 of the block's level beats are in the hold buffer, so a block whose beats have not all arrived holds only its slot and the levels taken so far. STATUS idle is the AND of the units' idle flags, and each flag counts only work that can go on without further input: beats in the input buffer and the hold-buffer write, blocks whose levels are all taken, DRAM requests, fills, tile blocks, drains and unacknowledged writes, and levels in the output packer. A macroblock whose remaining beats have not arrived therefore leaves STATUS idle at 1 once its completed blocks have left, whether run was cleared or the input paused.
+
 A coded macroblock gives six coded blocks. A skipped macroblock in a P picture gives six copied blocks, which ``fetch`` alone handles: each co-located error block is read from the read frame into the write-back buffer, saturated as a bank fill is, and drained to the write frame. A skipped macroblock in a B picture gives no block.
 
 Intra blocks bypass the tile and take a predicted error of zero. The tile's clock is gated off while it has no inter block. Only I and P pictures write error blocks.
