@@ -327,8 +327,9 @@ power-sources-check: $(FINAL_DEF)
 	diff -q $(CHECKS_DIR)/power.toml signoff/humpback_tr.power.toml
 
 # one session a corner, since several corners in one session mix their clock latencies
-clock_tree_run = CLOCK_TREE_CORNER=$(1) CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_TREE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
-  CLOCK_TREE_ROW=$(2)/$(1).row openroad -no_init -exit scripts/clock_tree.tcl > $(2)/$(1).log 2>&1
+clock_tree_run = CLOCK_TREE_CORNER=$(1) CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_TREE_SDC=$(FUNC_SDC) \
+  CLOCK_TREE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CLOCK_TREE_ROW=$(2)/$(1).row \
+  openroad -no_init -exit scripts/clock_tree.tcl > $(2)/$(1).log 2>&1
 
 clock-tree: $(FINAL_DEF)
 	rm -rf $(CHECKS_DIR)/clock_tree
@@ -338,22 +339,32 @@ clock-tree: $(FINAL_DEF)
 	  $(call clock_tree_run,$$corner,$(CHECKS_DIR)/clock_tree) & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	{ printf '%-6s %6s %5s %9s %9s %9s  %-15s %s\n' corner flops srams min_ns max_ns skew_ns parasitics verdict; \
+	{ printf '%-6s %6s %5s %9s %9s %9s %9s  %-15s %s\n' corner flops srams max_ns skew_ns old_max old_skew parasitics verdict; \
 	  for corner in $(CLOCK_TREE_CORNERS); do \
 	    cat $(CHECKS_DIR)/clock_tree/$$corner.row 2>/dev/null || { \
-	      echo "$$corner did not finish: $$(grep -E 'FAIL|Error' $(CHECKS_DIR)/clock_tree/$$corner.log | head -1)"; status=1; }; \
-	  done; echo "limits: insertion 2.7 ns, skew 0.6 ns over every clk sink"; } > $(CHECKS_DIR)/clock_tree.txt; \
+	      echo "$$corner did not finish: $$(grep -E 'FAIL|Error' $(CHECKS_DIR)/clock_tree/$$corner.log | head -1) FAIL"; status=1; }; \
+	  done; \
+	  echo "limits: insertion 2.7 ns, skew 0.6 ns over every clk sink, with sign-off's derates and common-path pessimism removed"; \
+	  echo "old_max, old_skew: the former figures, without derates or pessimism removal"; \
+	  for corner in $(CLOCK_TREE_CORNERS); do \
+	    grep -E '^(insertion|skew) ' $(CHECKS_DIR)/clock_tree/$$corner.log | sed "s/^/$$corner /"; \
+	  done; } > $(CHECKS_DIR)/clock_tree.txt; \
 	cat $(CHECKS_DIR)/clock_tree.txt; exit $$status
 
-# a register clocked straight from the port must fail the skew limit
+# A register clocked straight from the port must fail on skew alone. The tree walk must find no
+# fault, and the worst pair must have that register as its early sink and the port as the
+# common pin.
 clock-tree-selftest: $(FINAL_DEF) $(SCAN_CHAINS)
 	rm -rf $(CHECKS_DIR)/clock_tree_selftest
 	mkdir -p $(CHECKS_DIR)/clock_tree_selftest
 	@register=$$(awk -F'\t' '$$1 == 0 && $$4 == "clk" { print $$3; exit }' $(SCAN_CHAINS)); \
 	CLOCK_TREE_BYPASS="$$register" $(call clock_tree_run,typ,$(CHECKS_DIR)/clock_tree_selftest); \
-	if [ $$? -ne 0 ] && grep -q 'FAIL$$' $(CHECKS_DIR)/clock_tree_selftest/typ.row; then \
-	  echo "ok    $$register on the port: $$(cat $(CHECKS_DIR)/clock_tree_selftest/typ.row)"; echo "clock tree selftest: PASS"; \
-	else echo "WRONG $$register on the port passed or did not run"; echo "clock tree selftest: FAIL"; exit 1; fi
+	status=$$?; row=$(CHECKS_DIR)/clock_tree_selftest/typ.row; log=$(CHECKS_DIR)/clock_tree_selftest/typ.log; \
+	pin="early $$(echo "$$register" | tr -d '\\')/CLK at"; \
+	if [ $$status -ne 0 ] && grep -q 'FAIL$$' $$row && awk '{ exit !($$5 > 0.6) }' $$row && ! grep -q '^FAIL' $$log \
+	    && awk -v pin="$$pin" '/^skew / && index($$0, pin) && / common pin clk with / { found = 1 } END { exit !found }' $$log; then \
+	  echo "ok    $$register on the port: $$(cat $$row)"; grep '^skew ' $$log; echo "clock tree selftest: PASS"; \
+	else echo "WRONG $$register on the port passed, did not run or failed for another reason"; echo "clock tree selftest: FAIL"; exit 1; fi
 
 # continuous integration: every step runs, and the summary counts them
 CI_STEPS = model signoff-schedule-selftest unit check-function check-final check-final-eco1 check-final-lp check-final-fast synth \
