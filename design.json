@@ -68,10 +68,8 @@
       "+test=extreme",
       "+test=interpolated",
       "+test=intra",
-      "+test=stalls",
-      "+test=stalls +seed=2",
-      "+test=resets",
-      "+test=resets +seed=2",
+      "+test=resets,stalls,stop",
+      "+test=resets,stalls,stop +seed=2",
       "+test=registers",
       "+test=fence"
     ]
