@@ -16,6 +16,7 @@ ifeq ($(REVISION),base)
   DESIGN_JSON := design.json
   REVISION_BUILD := build
   SIGNOFF_CONFIG := signoff/humpback_tr.toml
+  LAYOUT_VARIANT_ARGS := LAYOUT_ROUTE_REPAIR=1
 else ifeq ($(REVISION),final)
   DESIGN_JSON := design_final.json
   REVISION_BUILD := build/final
@@ -55,7 +56,7 @@ else ifeq ($(REVISION),final_lp_full)
   LAYOUT_VARIANT := final_lp_full
   LAYOUT_START := base
   LAYOUT_REGION_ARGS := --region-density 0.60 --region-blockage 0
-  LAYOUT_VARIANT_ARGS := LAYOUT_GATE_GROUPS=1 LAYOUT_DRAM_CAPTURE=1
+  LAYOUT_VARIANT_ARGS := LAYOUT_GATE_GROUPS=1 LAYOUT_DRAM_CAPTURE=1 LAYOUT_KEEP_PORT_BUFFERS=1
 else ifeq ($(REVISION),final_lp_spares)
   DESIGN_JSON := design_final_lp.json
   REVISION_BUILD := build/final_lp_spares
@@ -66,7 +67,7 @@ else ifeq ($(REVISION),final_lp_spares)
   LAYOUT_SCRIPTED := spares.tcl
   LAYOUT_SCRIPTED_START := final_lp_full
   LAYOUT_SCRIPTED_INPUTS := flow/global_route.tcl flow/decaps.tcl
-  LAYOUT_SCRIPTED_ARGS = SPARES_HOLD_REPAIR=1 SPARES_CLOCK_REACH=60 SCRIPTED_START_SDC=$(LAYOUT_SCRIPTED_FROM)/6_final.sdc
+  LAYOUT_SCRIPTED_ARGS = SPARES_HOLD_REPAIR=1 SPARES_CLOCK_REACH=60 SPARES_CLOCK_BALANCE=150 SCRIPTED_START_SDC=$(LAYOUT_SCRIPTED_FROM)/6_final.sdc
 else ifeq ($(REVISION),final_lp)
   DESIGN_JSON := design_final_lp.json
   REVISION_BUILD := build/final_lp
@@ -99,7 +100,7 @@ else ifeq ($(REVISION),final_fast_spares)
   LAYOUT_SCRIPTED := spares.tcl
   LAYOUT_SCRIPTED_START := final_fast_full
   LAYOUT_SCRIPTED_INPUTS := flow/global_route.tcl flow/decaps.tcl
-  LAYOUT_SCRIPTED_ARGS = SPARES_HOLD_REPAIR=1 SPARES_CLOCK_REACH=60 SPARES_COPY_AT_LEAF=1 SCRIPTED_START_SDC=$(LAYOUT_SCRIPTED_FROM)/6_final.sdc
+  LAYOUT_SCRIPTED_ARGS = SPARES_HOLD_REPAIR=1 SPARES_CLOCK_REACH=60 SPARES_COPY_AT_LEAF=1 SPARES_CLOCK_BALANCE=150 SCRIPTED_START_SDC=$(LAYOUT_SCRIPTED_FROM)/6_final.sdc
 else ifeq ($(REVISION),final_fast)
   DESIGN_JSON := design_final_fast.json
   REVISION_BUILD := build/final_fast
@@ -114,7 +115,7 @@ else ifeq ($(REVISION),final_fast)
     HOLD_ECO_PARASITICS=$(abspath build/signoff/final_fast_spares_parasitics/parasitics) HOLD_ECO_MARGIN=0.05 HOLD_ECO_REPAIR_DESIGN=1 \
     HOLD_ECO_LATE_CAPTURE=u_matrix_store.word* HOLD_ECO_REGION_SETUP="u_requant.* u_regs.*" HOLD_ECO_REGION_SLACK=0.6 \
     HOLD_ECO_REGION_UNCERTAINTY=0.95 HOLD_ECO_RELAXED_CELLS="u_tile.product* u_tile.acc*" HOLD_ECO_UNCERTAINTY=0.35 \
-    HOLD_ECO_RELAXED_UNCERTAINTY=0.85
+    HOLD_ECO_RELAXED_UNCERTAINTY=0.85 HOLD_ECO_CLOCK_FLOOR=1.45 HOLD_ECO_CLOCK_CEILING=1.78
 else
   $(error REVISION must be base, final, final_spares, final_eco1, final_lp_full, final_lp_spares, final_lp, final_fast_full, final_fast_spares or final_fast)
 endif

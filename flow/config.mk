@@ -87,5 +87,5 @@ export HOLD_SLACK_MARGIN = 0.1
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_FLOW)/global_route_done.tcl
-export POST_DETAIL_ROUTE_TCL = $(LAYOUT_FLOW)/stage_files.tcl
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_FLOW)/route_repair.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -198,6 +198,14 @@ proc gate {function inputs name x y} {
   return $net
 }
 
+# a term's nearest net, or a spare inverter on its complement where synthesis left only that
+proc term_net {target x y} {
+  if {[llength $::eco_net($target)] > 0} {
+    return [nearest_net $::eco_net($target) $x $y]
+  }
+  return [gate inv [list [nearest_net $::eco_net_complement($target) $x $y]] eco1_${target} $x $y]
+}
+
 # a spare flip-flop becomes a register of the RTL, keeping its clock, reset and chain
 set renamed [dict create]
 proc take_flop {name anchor} {
@@ -216,11 +224,11 @@ proc take_flop {name anchor} {
 lassign [center $regs_anchor] rx ry
 set keep0 [take_flop {u_regs.keep_isolated\[0\]$_DFFE_PP0P_} $regs_anchor]
 set keep1 [take_flop {u_regs.keep_isolated\[1\]$_DFFE_PP0P_} $regs_anchor]
-set request [nearest_net $::eco_net(request) $rx $ry]
-set write [nearest_net $::eco_net(write) $rx $ry]
-set page_n [gate nand2 [list [nearest_net $::eco_net(page_low) $rx $ry] [nearest_net $::eco_net(page_high) $rx $ry]] \
+set request [term_net request $rx $ry]
+set write [term_net write $rx $ry]
+set page_n [gate nand2 [list [term_net page_low $rx $ry] [term_net page_high $rx $ry]] \
   eco1_page_n $rx $ry]
-set word_n [gate nand2 [list [nearest_net $::eco_net(word_high) $rx $ry] [nearest_net $::eco_net(word_low) $rx $ry]] \
+set word_n [gate nand2 [list [term_net word_high $rx $ry] [term_net word_low $rx $ry]] \
   eco1_word_n $rx $ry]
 set hit [gate nor2 [list $page_n $word_n] eco1_keep_hit $rx $ry]
 set access_n [gate nand2 [list $hit $request] eco1_access_n $rx $ry]
@@ -231,7 +239,7 @@ set write_enable [gate and2 [list $access $write] eco1_write_enable $rx $ry]
 foreach bit {0 1} flop [list $keep0 $keep1] {
   lassign [center $flop] fx fy
   set q [[$flop findITerm Q] getNet]
-  set data [nearest_net $::eco_net(wdata_$bit) $fx $fy]
+  set data [term_net wdata_$bit $fx $fy]
   connect $flop D [gate mux2 [list $q $data $write_enable] eco1_keep_next_$bit $fx $fy]
 
   set ack [find_inst "u_regs.ack_rdata\\\[$bit\\\]\$_DFFE_PP_"]
@@ -253,7 +261,7 @@ set sampled_q [[$sampled findITerm Q] getNet]
 set held_q [[$held findITerm Q] getNet]
 
 set program [gate mux2 [list [[$keep0 findITerm Q] getNet] [[$keep1 findITerm Q] getNet] \
-  [nearest_net $::eco_net(program) $qx $qy]] eco1_program_keep $qx $qy]
+  [term_net program $qx $qy]] eco1_program_keep $qx $qy]
 set first_in [gate and2 [list [pin_net {u_requant.s1_valid$_DFF_PP0_} Q] \
   [pin_net {u_requant.s1_tag\[8\]$_DFFE_PP0P_} Q]] eco1_first_in $qx $qy]
 connect $sampled D [gate mux2 [list $sampled_q $program $first_in] eco1_sampled_next $qx $qy]

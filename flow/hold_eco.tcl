@@ -87,6 +87,76 @@ if {$region_setup} {
   set_clock_uncertainty -setup $::env(HOLD_ECO_RELAXED_UNCERTAINTY) $relaxed_pins
 }
 
+# The skew limit over every clk sink holds with sign-off's 5% derates each way. In the speed grade
+# the spare islands' clock copies and the matrix store's advanced clock pin came up to 0.2 ns before
+# the registers, and one leaf of the requantizer 0.1 ns after them, on sign-off's extraction. Clock
+# pins reached before HOLD_ECO_CLOCK_FLOOR at the slow corner get a buffer in front, one for each
+# clock net and at most two deep, and a leaf buffer or island copy that reaches a pin after
+# HOLD_ECO_CLOCK_CEILING takes the strongest buffer of the library and may move to fit. Arrivals
+# here carry the late derate.
+if {[info exists ::env(HOLD_ECO_CLOCK_FLOOR)]} {
+  for {set round 1} {$round <= 2} {incr round} {
+    set early_pins [dict create]
+    foreach pin [all_registers -clock clk -clock_pins] {
+      if {[get_property $pin arrival_max_rise] < $::env(HOLD_ECO_CLOCK_FLOOR)} {
+        dict lappend early_pins [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+    dict for {net pins} $early_pins {
+      # spare flip-flops are held from repair, so they are let go for the insertion alone
+      set spares {}
+      foreach pin $pins {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {[$inst isDoNotTouch]} {
+          $inst setDoNotTouch 0
+          lappend spares $inst
+        }
+      }
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name early_clock_buffer \
+        -net_name early_clock_net]
+      foreach inst $spares {
+        $inst setDoNotTouch 1
+      }
+      if {[catch {$buffer getName} buffer_name]} {
+        set buffer_name [get_full_name $buffer]
+      }
+      foreach iterm [[$block findInst $buffer_name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [$iterm getNet] setSigType CLOCK
+        }
+      }
+    }
+    puts [format "hold_eco: round %d, %d clock nets with pins before %.3f ns get a buffer, worst setup %.3f ns" \
+      $round [dict size $early_pins] $::env(HOLD_ECO_CLOCK_FLOOR) [worst_slack -max]]
+  }
+}
+if {[info exists ::env(HOLD_ECO_CLOCK_CEILING)]} {
+  set strongest [$db findMaster sg13g2_buf_16]
+  set upsized {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_property $pin arrival_max_rise] <= $::env(HOLD_ECO_CLOCK_CEILING)} {
+      continue
+    }
+    set sink [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
+    set driver [[$sink getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst getMaster] ne $strongest
+        && [lsearch -exact $upsized [$inst getName]] < 0} {
+      set held_inst [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst setPlacementStatus PLACED
+      $inst swapMaster $strongest
+      $inst setDoNotTouch $held_inst
+      lappend upsized [$inst getName]
+    }
+  }
+  puts [format "hold_eco: %d leaf buffers upsized for clock pins after %.3f ns: %s" [llength $upsized] \
+    $::env(HOLD_ECO_CLOCK_CEILING) $upsized]
+}
+
 set held {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

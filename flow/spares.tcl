@@ -328,6 +328,7 @@ set touched [dict create]
 set inserted [dict create]
 set per_chain [dict create]
 set spare_insts {}
+set island_clocks {}
 set island 0
 foreach site $sites {
   lassign $site x y kind
@@ -405,6 +406,7 @@ foreach site $sites {
     [$flop findITerm RESET_B] connect $reset_net
     [$flop findITerm SCE] connect $enable_net
   }
+  lappend island_clocks [list $clock_net $flops [expr {$x + $offset / 2}] $y]
 
   # chain link: the nearest flip-flop of the chain that has taken fewest spares among the 300
 # nearest, whose scan input the spares then feed
@@ -443,14 +445,128 @@ foreach site $sites {
 # legalize the islands alone
 detailed_placement -max_displacement {60 20}
 
-# Hold on the chain links, to the margin of the flow's own repair, which the spares never see.
-# Delay cells go only in front of the links' scan inputs, so no other net changes.
-if {[info exists ::env(SPARES_HOLD_REPAIR)]} {
+if {[info exists ::env(SPARES_HOLD_REPAIR)] || [info exists ::env(SPARES_CLOCK_BALANCE)]} {
   source $::env(SCRIPTS_DIR)/util.tcl
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_sdc $::env(SCRIPTED_START_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_propagated_clock [all_clocks]
+}
+
+# The islands' clock sources are chosen by distance and room alone. In the low-power revision
+# their copies, fed from a leaf's parent and driving two flip-flops, came up to 0.19 ns before
+# every register, and in the speed grade one copy 0.24 ns after them (sign-off's extraction,
+# slow corner). With SPARES_CLOCK_BALANCE an island whose arrival lies outside the registers'
+# spread takes, among the clock nets within SPARES_CLOCK_BALANCE um that have room, the source
+# that brings its flip-flops nearest the registers' median arrival. Arrivals are placement
+# estimates at the slow corner, the same for the islands and the registers.
+if {[info exists ::env(SPARES_CLOCK_BALANCE)]} {
+  estimate_parasitics -placement
+  set register_arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![string match spare_* [get_full_name $pin]]} {
+      lappend register_arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set register_arrivals [lsort -real $register_arrivals]
+  set earliest [lindex $register_arrivals 0]
+  set latest [lindex $register_arrivals end]
+  set median [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+  puts [format "spares: registers' clock arrives %.3f to %.3f ns, median %.3f ns (placement estimate)" \
+    $earliest $latest $median]
+
+  # clock nets driven by a buffer of the tree, not by another island's copy, with their drivers
+  set balance_reach [um $::env(SPARES_CLOCK_BALANCE)]
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]
+        || [lsearch -exact $spare_insts [$driver getInst]] >= 0} {
+      continue
+    }
+    lappend clock_nets [list $net [$driver getInst]]
+  }
+
+  set moved 0
+  foreach item $island_clocks {
+    lassign $item island_net flops ix iy
+    set sink [[lindex $flops 0] findITerm CLK]
+    set sink_pin [get_pins [[lindex $flops 0] getName]/CLK]
+    set arrival [get_property $sink_pin arrival_max_rise]
+    if {$arrival >= $earliest && $arrival <= $latest} {
+      continue
+    }
+
+    # A copy moves its input and may move to the island; flip-flops on a leaf of the tree move
+    # themselves. The copy is tried where it stands and at the island's centre.
+    set copy [[net_driver $island_net] getInst]
+    set places [list [list $ix $iy]]
+    if {[lsearch -exact $spare_insts $copy] >= 0} {
+      set movers [list [lindex [signal_iterms $copy INPUT] 0]]
+      set box [$copy getBBox]
+      set half_width [expr {([$box xMax] - [$box xMin]) / 2}]
+      set half_height [expr {([$box yMax] - [$box yMin]) / 2}]
+      set places [list [center $copy] [list $ix $iy]]
+    } else {
+      set copy ""
+      set movers [lmap flop $flops {$flop findITerm CLK}]
+    }
+    set source [[lindex $movers 0] getNet]
+    set best [list $source [expr {abs($arrival - $median)}] [lindex $places 0]]
+    foreach place $places {
+      lassign $place px py
+      if {$copy ne ""} {
+        $copy setLocation [expr {$px - $half_width}] [expr {$py - $half_height}]
+      }
+      foreach candidate $clock_nets {
+        lassign $candidate net driver
+        if {$net eq $island_net} {
+          continue
+        }
+        lassign [center $driver] dx dy
+        if {abs($dx - $px) + abs($dy - $py) > $balance_reach} {
+          continue
+        }
+        if {$net ne $source && [load_count $net] + [llength $movers] > 8} {
+          continue
+        }
+        foreach mover $movers {
+          $mover disconnect
+          $mover connect $net
+        }
+        set trial [get_property $sink_pin arrival_max_rise]
+        if {abs($trial - $median) < [lindex $best 1]} {
+          set best [list $net [expr {abs($trial - $median)}] $place]
+        }
+      }
+    }
+    lassign $best net distance place
+    foreach mover $movers {
+      $mover disconnect
+      $mover connect $net
+    }
+    if {$copy ne ""} {
+      lassign $place px py
+      $copy setLocation [expr {$px - $half_width}] [expr {$py - $half_height}]
+    }
+    if {$net ne $source || $place ne [lindex $places 0]} {
+      dict set touched [$source getName] $source
+      dict set touched [$net getName] $net
+      incr moved
+    }
+    puts [format "spares: island on %s arrived at %.3f ns, now %.3f ns from %s" [$island_net getName] $arrival \
+      [get_property $sink_pin arrival_max_rise] [$net getName]]
+  }
+  puts "spares: $moved island clocks moved to another source or place"
+  detailed_placement -max_displacement {60 20}
+}
+
+# Hold on the chain links, to the margin of the flow's own repair, which the spares never see.
+# Delay cells go only in front of the links' scan inputs, so no other net changes.
+if {[info exists ::env(SPARES_HOLD_REPAIR)]} {
 
   # Timed on the start database's global routes, which follow the clock tree's detours. On the
   # final revision, placement estimates gave its worst link 0.12 ns of hold where extraction finds 0.03.
