@@ -257,6 +257,19 @@ if {[info exists ::env(LAYOUT_GATE_GROUPS)]} {
       if {$loads >= 8} {
         continue
       }
+      # A net that also drives a buffer or a clock gate lies higher in the tree: in the mended
+      # base revision the tile's clock gate sat two levels below the root, and the matrix store's
+      # pin on its net came 0.8 ns before every register.
+      set upper 0
+      foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {[$load isInputSignal] && ([string match sg13g2_buf* [$master getName]] || [[$load getInst] findITerm GCLK] ne "NULL")} {
+          set upper 1
+        }
+      }
+      if {$upper} {
+        continue
+      }
       foreach load [$net getITerms] {
         if {[$load isInputSignal]} {
           set box [[$load getInst] getBBox]
