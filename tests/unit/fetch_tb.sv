@@ -9,7 +9,7 @@ module fetch_tb;
   logic                fetch_mb_valid;
   logic                fetch_mb_ready;
   fetch_mb_t           fetch_mb;
-  logic [SEQ_BITS-1:0] alloc_count;
+  logic [SEQ_BITS-1:0] received_count;
   logic [SEQ_BITS-1:0] retire_count;
   logic                quant_done;
   logic                dram_rd_req_valid;
@@ -301,7 +301,7 @@ module fetch_tb;
     end
   end
 
-  // slot allocation and retirement
+  // blocks whose levels are all in the hold buffer, and retirement
   int allocated;
   int retired;
   int copy_beats [];
@@ -309,7 +309,7 @@ module fetch_tb;
   bit quant_given [];
   bit tile_taken [];
 
-  assign alloc_count = SEQ_BITS'(allocated);
+  assign received_count = SEQ_BITS'(allocated);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
