@@ -405,6 +405,6 @@ While bit p is set, no level of a program p block is zeroed by the isolated-leve
 Low-power revision
 ------------------
 
-The low-power revision (final_lp) has ECO 1's ports, streams, DRAM links, registers and outcomes, cycle for cycle. Its clock gating changes nothing that the ports show: ECO 1's twelve bench runs pass on it unchanged, with block_cycles 192.55 and the latency of 9 cycles. It is a drop-in for ECO 1's slot, with the same outline, pins, pin order and SRAM places.
+The low-power revision (final_lp) has ECO 1's ports, streams, DRAM links, registers and outcomes, cycle for cycle. Its clock gating changes nothing that the ports show: ECO 1's twelve bench runs pass on it unchanged, with block_cycles 192.57 and the latency of 9 cycles. It is a drop-in for ECO 1's slot, with the same outline, pins, pin order and SRAM places.
 
 In scan shift (``scan_en`` high) every clock gate is open, so the eight chains shift through every flip-flop as before. With ``scan_en`` low a gated flip-flop takes a clock edge only in the cycles where its register loads, and holds its value in the others.

@@ -65,6 +65,8 @@ Every block moves through the units in stream order. A block gets a sequence num
 
 ``fetch`` starts an inter block's window once all 16 of the block's level beats are in the hold buffer, so a block whose beats have not all arrived holds only its slot and the levels taken so far. STATUS idle is the AND of the units' idle flags, and each flag counts only work that can go on without further input: beats in the input buffer and the hold-buffer write, blocks whose levels are all taken, DRAM requests, fills, tile blocks, drains and unacknowledged writes, and levels in the output packer. A macroblock whose remaining beats have not arrived therefore leaves STATUS idle at 1 once its completed blocks have left, whether run was cleared or the input paused.
 
+The bench's stop run (``+test=stop``) clears run at twelve points of the gop case that its seed chooses, inside blocks, on block boundaries and after 0 to 5 whole blocks with the input paused, and checks that STATUS idle comes within 5,000 cycles with exactly the completed blocks' output and writes, that the store, ERRBASE and the offsets can be rewritten, and that the case then ends as its files say. A check in every run holds each ready and valid output low from the time reset acts until the second ``clk`` edge after ``rst_n`` rises. Every revision runs resets, stalls and stop in one entry at two phases of ``hclk`` (``+test=resets,stalls,stop``, and again with ``+seed=2``).
+
 A coded macroblock gives six coded blocks. A skipped macroblock in a P picture gives six copied blocks, which ``fetch`` alone handles: each co-located error block is read from the read frame into the write-back buffer, saturated as a bank fill is, and drained to the write frame. A skipped macroblock in a B picture gives no block.
 
 Intra blocks bypass the tile and take a predicted error of zero. The tile's clock is gated off while it has no inter block. Only I and P pictures write error blocks.
