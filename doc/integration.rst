@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Humpback-tr is delivered as a hard block in two revisions, base and final, which share one outline, one set of pin positions and one SRAM placement. The chip places four engines and balances their clock trees against the VLD, the VLC encoder and each other. Figures name the sign-off run that gave them (runs/ keeps the records): the base revision's come from signoff-2, the final revision's from signoff-3. The release run release-1 (commit d336e86) reproduced every one of them on both revisions, and its layouts are the ones from which release 1.0's views are built.
+Humpback-tr is delivered as a hard block in two revisions, base and final, which share one outline, one set of pin positions and one SRAM placement. The chip places four engines and balances their clock trees against the VLD, the VLC encoder and each other. Figures name the sign-off run that gave them (runs/ keeps the records): those of the mended RTL's layouts come from signoff-5, in the work checkout. Releases 1.0 to 1.2 were built from the RTL before the port mends (Humpback-tr interface, Registers), and their views come from their release runs.
 
 Views
 -----
@@ -64,33 +64,33 @@ The abstract carries antenna figures for every signal pin, as the layout tool wr
 Clocks
 ------
 
-``clk`` (118 MHz) and ``hclk`` (75 MHz) are asynchronous. Port budgets count from the mean arrival of the block's own clock at its registers. In scan shift both clocks run at 25 MHz and are timed together. The chip balances its tree against these figures:
+``clk`` (118 MHz) and ``hclk`` (75 MHz) are asynchronous. Port budgets count from the mean arrival of the block's own clock at its registers. In scan shift both clocks run at 25 MHz and are timed together. The chip balances its tree against these figures (run signoff-5):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - corner
-     - base (signoff-2)
-     - final (signoff-3)
-   * - ``clk`` insertion delay, mean at the registers (sign-off)
+     - base
+     - final
+   * - ``clk`` insertion delay, mean at the registers (sign-off, no derates)
      - slow / typical / fast
-     - 1.599 / 1.023 / 0.691 ns
-     - 1.517 / 0.969 / 0.659 ns
-   * - ``clk`` insertion delay, latest of every sink with the SRAM clock pins (own check)
+     - not measured (run unfinished)
+     - 1.575 / 1.010 / 0.678 ns
+   * - ``clk`` insertion delay, latest of every sink with the SRAM clock pins, with sign-off's 5% late derate (own check)
      - slow / typical / fast
-     - 1.777 / 1.165 / 0.807 ns
-     - 1.815 / 1.206 / 0.847 ns
-   * - ``clk`` skew over the same sinks (own check)
+     - 1.715 ns at slow, with the check's own extraction (run m01)
+     - 1.800 / 1.182 / 0.821 ns
+   * - ``clk`` skew over the same sinks, with sign-off's 5% early and late derates and common-path pessimism removed (own check)
      - slow / typical / fast
-     - 0.309 / 0.229 / 0.174 ns
-     - 0.395 / 0.301 / 0.232 ns
-   * - ``hclk`` insertion delay, mean at the registers (sign-off)
+     - 0.305 ns at slow, with the check's own extraction (run m01)
+     - 0.341 / 0.247 / 0.192 ns
+   * - ``hclk`` insertion delay, mean at the registers (sign-off, no derates)
      - slow / typical / fast
-     - 0.792 / 0.521 / 0.363 ns
-     - 0.685 / 0.434 / 0.295 ns
+     - not measured (run unfinished)
+     - 0.638 / 0.403 / 0.274 ns
 
-The limits are 2.7 ns of insertion delay and 0.6 ns of skew.
+The skew is the largest difference, over every pair of sinks, between one sink's late arrival and the other's early arrival, less the late-minus-early difference at the last pin that their clock paths share. The limits are 2.7 ns of insertion delay and 0.6 ns of skew.
 
 Port budgets
 ------------
@@ -182,11 +182,11 @@ Low-power revision (release 1.2)
 
 Release 1.2 adds the low-power revision, final_lp: ECO 1's function with register clock gating, laid out anew in the base revision's floorplan with spare islands (Humpback-tr specification, Low-power revision). It is a drop-in for ECO 1's slot. Outline, pins, pin order, SRAM places and supply straps are the base revision's, which sign-off's frozen check compares. ``make views`` builds its views into ``build/views/final_lp``, and ``make views-check`` compares its abstract with the final revision's. In release-3 both passed on the released layout: the abstract equals the final revision's line for line, and the timing models agree with the layout within 15 ps on every setup and hold arc. In release-3 the early clock-to-output arcs of ``dram_rd_rsp_ready`` and ``dram_wr_data_last`` came out earlier in the model than in the layout, by up to 230 ps at the slow corner (129 ps typical, 82 ps fast), because the model's session timed the inputs of their last gate, bits of one counter, as switching together. Both views sessions now time them apart, as sign-off does, and the low-power revision's models then agree with its layout within 2.4 ps on every clock-to-output arc. Ports, registers and software behaviour are ECO 1's, cycle for cycle.
 
-The chip sees a different clock load: 1,535 clock gates and 1,323 free flip-flops hang on the ``clk`` tree in place of about 8,200 flip-flops, so the tree has 762 buffers against ECO 1's 1,373. Insertion delay is 1.815 ns and skew 0.529 ns over every ``clk`` sink at the slow corner (run l02). Power over the streaming window is 63.33 mW, and 56.90 mW over the whole workload, against ECO 1's 88.32 mW and 82.2 mW, and the static drop is 0.149% at the same feed points. Its eight scan chains are 1,032 to 1,041 flip-flops long, ``scan_en`` opens every gate in shift, and chain 7 starts with the ``hclk`` flip-flops behind the lockup latch.
+The chip sees a different clock load: in run l02, 1,535 clock gates and 1,323 free flip-flops hung on the ``clk`` tree in place of about 8,200 flip-flops, and the tree had 762 buffers against ECO 1's 1,373. On the mended RTL's layout (run signoff-5) the insertion delay is 1.867 ns and the skew 0.578 ns over every ``clk`` sink at the slow corner, with sign-off's derates and common-path pessimism removed (1.778 ns and 0.496 ns without), power over the streaming window is 63.49 mW and the static drop 0.145% at the same feed points. Run l02 measured 56.90 mW over the whole workload, against ECO 1's 88.32 mW over the window and 82.2 mW over the whole run, on the RTL before the port mends. Its eight scan chains are 1,032 to 1,041 flip-flops long, ``scan_en`` opens every gate in shift, and chain 7 starts with the ``hclk`` flip-flops behind the lockup latch.
 
 Speed grade (final_fast)
 ------------------------
 
 The speed grade is the low-power revision's function closed at a ``clk`` period of 7.407 ns (135 MHz), in a new layout of the same slot (Humpback-tr specification, Speed grade). Outline, pins, pin order, SRAM places and supply straps are the base revision's, and its abstract must equal the final revision's. The port budgets are unchanged in nanoseconds (VLD 3.4 ns, VLC 3.8 ns, DRAM 4.6 ns each way, AHB-Lite 5.3 ns of its 13.333 ns), so a chip that moves its engines to 135 MHz keeps its wiring budgets, and the reset and register crossing bounds are 7.0 ns. Its constraints are constraints/humpback_tr_final_fast.func.sdc and .shift.sdc, and ``make views`` writes them with the views into ``build/views/final_fast``. Each input whose port buffer would stand more than 100 um from its pin has its buffer, a ``buf_4``, at the pin (90 of the 200 inputs), so a pin presents one buffer's input and a short wire to the chip's driver, and the timing models need not lump a long wire into a pin capacitance. Ports, registers and software behaviour are the low-power revision's, cycle for cycle.
 
-The matrix store's clock pin is reached before some of its capture registers on purpose, and some capture registers sit a buffer below their leaves, so the ``clk`` tree is not balanced there. The skew over every ``clk`` sink was 0.504 ns at slow in run t05, within the 0.6 ns limit, with an insertion of 1.877 ns; in run t06 one spare island's clock copy came 0.44 ns after the latest register and the skew was 0.911 ns; with each spare clock copy beside its leaf (run t07) it is 0.541 ns. A chip that balances its own flip-flops against this block should use the block's timing models, which carry the latency of each port's register.
+The matrix store's clock pin is reached before some of its capture registers on purpose, and some capture registers sit a buffer below their leaves, so the ``clk`` tree is not balanced there. On the mended RTL's layout the last layout stage puts a buffer in front of clock pins reached early and gives late leaves a stronger buffer, on sign-off's extraction (run m01); its skew over every ``clk`` sink with sign-off's derates and common-path pessimism removed was 0.618 ns at slow on the stage's previous try, and the present database's sign-off had not finished when this was written (run signoff-5). A chip that balances its own flip-flops against this block should use the block's timing models, which carry the latency of each port's register.

@@ -49,3 +49,7 @@ release-4 final_eco1,sign-off,0.58,0.00,0.02,,0,1075564
 release-4 final_lp,sign-off,0.73,0.00,0.09,,0,1012513
 release-4 final_fast,sign-off,0.17,0.00,0.09,,0,1017612
 t08 final_fast,sign-off,0.17,0.00,0.09,,0,1017615
+signoff-5 final,sign-off,0.57,0.00,0.01,,0,1052933
+signoff-5 final_spares,sign-off,0.57,0.00,0.01,,0,1067431
+signoff-5 final_lp,sign-off,0.56,0.00,0.09,,0,1011610
+signoff-5 base (first pass; superseded),sign-off,0.46,0.00,0.06,,0,975802

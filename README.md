@@ -8,39 +8,40 @@ The specification, the interface, the integration notes and the design review ar
 
 ## Targets and results
 
-Figures come from release run 4 recorded in runs/release-4.rst (`make signoff` with the release bars, clean checkout of commit b96cd05, all six configurations), unless the row names another run. Base, final, spares, ECO 1 and the low-power revision equal their figures in release 1.2 (runs/release-3.rst, commit 6919299) and release 1.1 (runs/release-2.rst). "spares" is the final revision's layout with spare cells (run e02), "ECO 1" the metal-only change made on it (run e03), and "low power" the low-power revision (runs l01 and l02). "135 MHz" is the speed grade's database of run t07 as release run 4 signed it off; it is not released (see Status), and run t08 changes its last layout stage.
+Figures come from run signoff-5 (runs/signoff-5.rst): the whole sign-off of each database of the mended RTL's layouts (run m01) in the work checkout, with `--record`, followed by every own check. "spares" is the final revision's layout with spare cells, "ECO 1" the metal-only change made on it, "low power" the low-power revision and "135 MHz" the speed grade. A column marked "run unfinished" had no finished sign-off of its present database when this was written; the figures of releases 1.0 to 1.2, on the RTL before the port mends, are in their release runs (runs/release-1.rst to runs/release-4.rst).
 
 | target | limit | base | final | spares | ECO 1 | low power | 135 MHz |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | 8.474 ns (135 MHz: 7.407 ns) | +0.70 ns | +0.59 ns | +0.58 ns | +0.58 ns | +0.73 ns | +0.17 ns at 7.407 ns |
-| hold, every mode, slow, typical and fast | 0 ns | +0.04 ns (shift, fast) | +0.03 ns (fast) | +0.02 ns (fast) | +0.02 ns (fast) | +0.09 ns (fast) | +0.09 ns (fast) |
-| scan shift at 25 MHz, setup | 40 ns | +3.81 ns | +3.11 ns | +3.03 ns | +3.03 ns | +2.95 ns | +2.81 ns |
-| port budgets, HCLK crossing and reset bounds | as specified | sdc, constrained and exceptions pass | pass | pass | pass | pass | pass, bounds 7.0 ns |
-| clk insertion delay, all sinks with SRAM clock pins and spares, slow corner (own check) | 2.7 ns | 1.777 ns | 1.815 ns | 1.812 ns | 1.812 ns | 1.815 ns | 1.847 ns |
-| clk skew, same sinks, worst corner (own check) | 0.6 ns | 0.309 ns | 0.395 ns | 0.391 ns | 0.391 ns | 0.529 ns | 0.541 ns (0.911 ns in run t06) |
-| static IR drop per rail, fed at the TopMetal2 crossings, with sign-off's power (the whole workload run; for low power the window) | 2% | 0.074% (76.5 mW) | 0.074% (81.4 mW) | 0.125% (82.2 mW) | 0.125% (82.2 mW) | 0.149% (63.33 mW) | 0.138% (73.57 mW) |
-| sustained rate, cycles per block (bench run workload) | 242.8 | 192.54 | 192.55 | 192.55 | 192.55 | 192.55 | 192.55 |
-| last product to first requantized level (asserted in the bench) | 8 / 11 cycles | 6 | 9 | 9 | 9 | 9 | 9 |
-| outline, die area | 3:2, 50% of the base netlist; 2,824,000 to 2,825,000 um2 | 2058.3 x 1372.2 um, 2,824,399 um2, 49.86% at synthesis | the same outline, 53.92% at synthesis | the same outline | the same outline | the same outline | the same outline |
-| utilization of the free core on the final DEF (own floorplan check) | 45% to 60% | 53.81% | 58.44% | 59.24% | 59.24% | 55.77% | 56.05% |
-| setup slack through the requantizer and the register block, slow (own check, make region-slack) | low power and 135 MHz: 0.6 ns | - | - | - | - | 1.067 ns | 0.552 ns, FAIL (0.776 ns in run t08, whole sign-off) |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | 8.474 ns (135 MHz: 7.407 ns) | run unfinished | +0.57 ns | +0.57 ns | run unfinished | +0.56 ns | run unfinished |
+| hold, every mode, slow, typical and fast | 0 ns | run unfinished | +0.01 ns (shift, fast) | +0.01 ns (shift, fast) | run unfinished | +0.09 ns (fast) | run unfinished |
+| scan shift at 25 MHz, setup | 40 ns | run unfinished | +3.50 ns | +3.50 ns | run unfinished | +2.31 ns | run unfinished |
+| port budgets, HCLK crossing and reset bounds | as specified | run unfinished | sdc, constrained and exceptions pass | sdc, constrained and exceptions pass | run unfinished | sdc, constrained and exceptions pass | run unfinished |
+| clk insertion delay, latest of every sink with SRAM clock pins and spares, slow corner, 5% late derate (own check) | 2.7 ns | run unfinished | 1.800 ns (1.715 ns without derate) | 1.878 ns (1.789 ns without derate) | run unfinished | 1.867 ns (1.778 ns without derate) | run unfinished |
+| clk skew over the same sinks, slow corner, 5% derates, common-path pessimism removed (own check) | 0.6 ns | run unfinished | 0.341 ns (0.240 ns without derates) | 0.418 ns (0.313 ns without derates) | run unfinished | 0.578 ns (0.496 ns without derates) | run unfinished |
+| static IR drop per rail, fed at the TopMetal2 crossings, with sign-off's power | 2% | run unfinished | 0.068% (81.22 mW) | 0.150% (82.05 mW) | run unfinished | 0.145% (63.49 mW) | run unfinished |
+| sustained rate, cycles per block (bench run workload) | 242.8 (135 MHz: 194.5) | run unfinished | 192.57 | 192.57 | run unfinished | 192.57 | run unfinished |
+| last product to first requantized level (asserted in the bench) | 8 / 11 cycles | asserted | asserted | asserted | asserted | asserted | asserted |
+| utilization of the free core on the final DEF (own floorplan check) | 45% to 60% | run unfinished | 57.99% | 58.79% | run unfinished | 55.72% | run unfinished |
+| setup slack through the requantizer and the register block, slow (own check, make region-slack) | low power and 135 MHz: 0.6 ns | run unfinished | - | - | run unfinished | requant from 1.062 ns, requant to 1.062 ns, regs from 2.051 ns, regs to 1.001 ns | run unfinished |
+| scan chains, flip-flops (own checks) | within 2% | run unfinished | 1026 to 1027 | 1030 to 1050 | run unfinished | 1032 to 1041 | run unfinished |
+| DRC, LVS, antennas | clean | run unfinished | 0, clean, 0 | 0, clean, 0 | run unfinished | 0, clean, 0 | run unfinished |
+| coverage, lines and branches | 90% | run unfinished | 99.1%, 98.8% | 99.1%, 98.8% | run unfinished | 98.9%, 98.6% | run unfinished |
+| mutants caught, all and control | 26 of 30, 14 of 20 | run unfinished | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | run unfinished | 28 of 30, 19 of 20 | run unfinished |
+| cells (synthesized; planned about 29,000, ceiling 58,000) | 58,000 | run unfinished | 57,899 | 57,899 | run unfinished | 45,657 | run unfinished |
+| power in sign-off's window of the workload run (whole run for base, final, spares and ECO 1; 200 to 1,300 us for low power; 200 to 1,120 us at 7.407 ns for 135 MHz) | low power 66.2 mW, 135 MHz 78.0 mW | run unfinished | 81.22 mW | 82.05 mW | run unfinished | 63.49 mW | run unfinished |
+| sign-off verdict, and own checks | SIGNOFF PASS, every own check | run unfinished | PASS, own checks PASS | PASS, own checks PASS | run unfinished | PASS, own checks PASS | run unfinished |
+| outline, die area | 3:2, 50% of the base netlist; 2,824,000 to 2,825,000 um2 | 2058.3 x 1372.2 um, 2,824,399 um2 | the same outline | the same outline | the same outline | the same outline | the same outline |
 | frozen against the previous database (sign-off) | as listed | - | ports, pins, pin order, outline of the base | placement, ports, pins, pin order, outline of the final | base layers, ports, pins, pin order, outline, TopVia1 to TopMetal2 of the spares | ports, pins, pin order, outline of the base | ports, pins, pin order, outline of the base |
-| pins, macro orientation, routing layers, scan chains (own checks) | as specified | pass, chains 935/934 | pass, chains 1,027/1,026 | pass, chains 1,030 to 1,050 | pass, chains 1,030 to 1,050 | pass, chains 1,032 to 1,041 | pass, chains 1,032 to 1,041 |
-| spare cells | - | none | none | 49 islands, 954 cells, 1.82 nF of decoupling cells | 25 spares used, 56 nets rerouted (goal 60) | 46 islands, 918 cells, 2.02 nF of decoupling cells | 46 islands, 920 cells |
+| spare cells (run m01) | - | none | none | 49 islands, 956 cells, 1.84 nF of decoupling cells | 26 spares used, 16 nets routed anew | 46 islands, 918 cells, 2.03 nF of decoupling cells | 46 islands, 899 cells, 1.99 nF of decoupling cells |
 | masks changed against the previous database | - | - | all | all | Metal1 to Metal5, Via1 to Via4 | all | all |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
-| coverage, lines and branches | 90% | 99.1%, 98.7% | 99.1%, 98.8% | 99.1%, 98.8% | 99.1%, 98.8% | 98.9%, 98.6% | 98.9%, 98.6% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| cells (synthesized; planned about 29,000, ceiling 58,000) | 58,000 | 54,032 | 57,720 | 57,720 | 57,705 | 45,527 | 45,879 |
-| power over the whole workload run, reset and the matrix store's load included (sign-off) | - | 76.5 mW | 81.4 mW | 82.2 mW | 82.2 mW | 56.90 mW (run l02, measurement only) | - |
-| power over 200 to 1,300 us of the workload run, where the engine streams (sign-off) | low power: 66.2 mW | - | - | - | 88.32 mW (run l02's table) | 63.33 mW, 28.3% below ECO 1 | - |
-| power over 200 to 1,120 us of the workload run at 7.407 ns, where the engine streams (sign-off) | 135 MHz: 78.0 mW | - | - | - | - | 72.45 mW scaled to 135 MHz | 73.57 mW |
 
 The block is flat, so no flat timing across a hierarchy applies.
 
 ## Status
 
-**Release 1.3 is not made.** Release run 4 (runs/release-4.rst) cloned commit b96cd05 fresh with an empty HOME and build folder and ran `make signoff SIGNOFF_ARGS="--release -j 3"`, which built all ten databases (each DEF byte for byte the work checkout's) and ran the six sign-off runs by the memory schedule in 3 h 47 min. Base, final, the spare-cell database, ECO 1 and the low-power revision gave SIGNOFF PASS with the release bars, passed every own check and kept release 1.2's figures. The speed grade failed on two items. Its gatesim resets run from the all-ones start is the open item in signoff/pending, which the release bars count as a failure; run resets-1 shows that it follows the locked bench's clock period and not the netlist, so under the locked bench the speed grade cannot pass the release bars. Its own region-slack check also failed: the path out of the requantizer into the VLC output stage kept 0.552 ns against the 0.6 ns reserve (0.623 ns in run t06). Every other figure meets its target: setup +0.167 ns, hold +0.087 ns, power 73.57 mW against 78.0 mW, clock skew 0.541 ns (own check), and every view check passes for all six databases, the speed grade's models within 11 ps. Run t08 (commit 511bc70) found the cause: the flow's region margin covered only paths into the region. Its last layout stage now repairs setup on the paths out of it, and on sign-off's extraction region slack is 0.776 ns, clock skew 0.541 ns, setup +0.167 ns and hold +0.087 ns (partial sign-off). Its whole sign-off in the work checkout (`make REVISION=final_fast signoff-revision SIGNOFF_ARGS="--record -j 10"`) gave SIGNOFF OPEN with only that gatesim item open and every own check passed, and recorded its figures in runs/signoff.csv. Its views and a release run of that commit have not run, so it is the candidate for release 1.3, with the gatesim item as its one listed miss. The low-power revision's database rebuilt byte for byte with the changed stage script.
+**Release 1.3 is not made.** Two port faults were found in every revision and mended in the RTL (commit ae71202): `dram_rd_rsp_ready` was high while `rst_n` held the `clk` domain in reset, and STATUS idle never came when run was cleared inside a macroblock or the input paused between its blocks (Humpback-tr interface, Registers). The bench gained a check of every ready and valid output in reset and a stop test, each seen to fail on the unmended RTL and to pass on the mended one, and every revision now runs its resets and stall runs at two `hclk` phases. Every database was laid out again from the mended RTL (run m01), and each was signed off in the work checkout with `make REVISION=<configuration> signoff-revision SIGNOFF_ARGS="--record -j 3"` (run signoff-5): the final revision, the spare-cell database and the low-power revision gave SIGNOFF PASS and passed every own check; the speed grade's run, the base's second run (on the database laid out again from its clock tree) and ECO 1's had not finished, and ECO 1's had not started (runs/signoff-5.rst). The own clock-tree check now measures insertion and skew with sign-off's 5% derates and common-path pessimism removed. A release run of a clean checkout and the views of these databases have not run, so no release carries the mends yet.
+
+Releases 1.0 to 1.2 carry both port faults. A chip built as the integration notes say resets the memory controller's port with `rst_n`, so it offers no read data in reset; software that stops the engine inside a macroblock must set run again to finish it before it can rewrite the offset tables, the shift-matrix store or ERRBASE.
 
 **Release 1.2** is commit 6919299, with the commit that records it (36da7e4). From a fresh clone of 6919299 with an empty HOME and an empty build folder, `make signoff SIGNOFF_ARGS="--release -j 3"` built all five configurations, each DEF byte for byte the work checkout's, and gave SIGNOFF PASS for each with the release bars, nothing open, and every own check of each passed, in 183 minutes (runs/release-3.rst). In the same clone `make views` and `make views-check` passed for all five databases: the low-power revision's abstract equals the final revision's, and its timing models agree with its layout within 15 ps on every setup and hold arc. The low-power revision (final_lp) draws 63.33 mW over the streaming window against the goal of 66.2 mW and meets every target of the block. Base, final, the spare-cell database and ECO 1 are release 1.1's, rebuilt byte for byte by the same make. The five sign-off runs side by side came within 575 MB of the machine's 47 GB, and an earlier attempt lost one sign-off process to the kernel's memory limit; on a smaller machine, sign off in batches with `SIGNOFF_REVISIONS`.
 
@@ -48,13 +49,13 @@ The block is flat, so no flat timing across a hierarchy applies.
 
 **Release 1.0** is commit d336e86, with the commit that records it (e763938). From a fresh clone of d336e86 with an empty HOME, `make signoff SIGNOFF_ARGS="--release -j 7"` gave SIGNOFF PASS for both configurations with the release bars, nothing open, and every own check of each passed, in 23 minutes (runs/release-1.rst). Releases are named by commit: the repository has no tags.
 
-The base revision is signed off: `make signoff` from a clean checkout of commit 7644acc gave SIGNOFF PASS and every own check passed (runs/signoff-2.rst). RTL freeze is declared at commit 4ba216d, and rtl/ has not changed since.
+The base revision was first signed off from a clean checkout of commit 7644acc (runs/signoff-2.rst). RTL freeze was declared at commit 4ba216d, and rtl/ has changed once since, for the two port mends (commit ae71202).
 
 The final revision is built as an ECO on the frozen base (eco/final.patch, applied to a copy by `make final-src`) and laid out in the base's routed database. `make signoff` from a clean checkout of commit 45c93a2 gave SIGNOFF PASS for both revisions in one run, with every own check of each passing (runs/signoff-4.rst), so both revisions are signed off in one outline with identical pins and SRAM places. The release run of d336e86 confirmed both (release-1).
 
 The low-power revision is ECO 1 with register clock gating in RTL (eco/final_lp.patch, applied after the two released patches by `make final_lp-src`), laid out anew in the base's routed database (final_lp_full), with spare islands (final_lp_spares) and a last hold repair timed with sign-off's parasitics (final_lp). Its bench and cases are ECO 1's, byte for byte (`make final_lp-bench-same`). The specification's Low-power revision part gives the gated registers, the gates' place in the clock tree and the power window; runs l01 and l02 record the clock trees and the sign-off.
 
-The spare-cell database is made by a scripted stage on the final revision's routed database (flow/spares.tcl), with every cell of release 1.0 fixed, and ECO 1 by a scripted stage on it (flow/eco1.tcl) that maps the change onto spare cells and routes the changed nets (eco/final_eco1.patch holds the RTL, applied after eco/final.patch by `make final_eco1-src`). The specification's ECO 1 part derives the islands and gives the method; runs e02 and e03 record them.
+The spare-cell database is made by a scripted stage on the final revision's routed database (flow/spares.tcl), with every cell of that database fixed, and ECO 1 by a scripted stage on it (flow/eco1.tcl) that maps the change onto spare cells and routes the changed nets (eco/final_eco1.patch holds the RTL, applied after eco/final.patch by `make final_eco1-src`). The specification's ECO 1 part derives the islands and gives the method; runs e02 and e03 record them.
 
 ## Readings, weaknesses and unmet items
 
@@ -64,10 +65,10 @@ The spare-cell database is made by a scripted stage on the final revision's rout
 - The timing models are checked against the layout's own port timing at each corner within 15 ps (`make views-check`); the tolerance was widened from 10 ps after the final layout's AHB-Lite setup arcs differed by up to 12.5 ps. Arcs on the safe side beyond that are listed by the check and allowed up to 250 ps. Up to release 1.2 the early clock-to-output arcs of `dram_rd_rsp_ready` and `dram_wr_data_last` were up to 230 ps ahead of the layout, because the model's session timed the inputs of their last gate as switching together; both views sessions now time them apart as sign-off does (tools/views_timer.tcl), and the low-power revision's models then agreed within 2.4 ps. The comparison leaves out clock-tree latency, minimum period and pulse width, pin capacitances and limits, and scan shift mode.
 - The LEF abstract keeps the layout tool's full obstructions on Metal1 to Metal5, which overlap the edge pins. `make views-check` routes a port to each of the 454 signal pins of each revision's abstract with the layout tool's router, with the platform's tracks and with the block's own, and needs every net routed and no violation; every database passed on the views built in release-3 and in release run 4. A router that does not enter a pin through the obstruction at the block's edge was not tried, and the abstract has no cut-outs around the pins.
 - An AHB-Lite transfer in the first cycle after `rst_n` ends gets ERROR, as specified; from the 8th `hclk` cycle it completes, and between the two either outcome is allowed.
-- ECO 1 changes nine masks. A net that only gains a pin keeps its wire, but the router still moved the `dequant` program register's Metal5 wire, which has no buffered copy to tap, and one tie net's; neighbouring nets on Metal1 to Metal4 may move aside. Holding every other wire as special wiring was tried and failed (the design review's E8). Only TopVia1 to TopMetal2 and the base layers are held by the frozen check.
+- ECO 1 changes nine masks. A net that only gains a pin keeps its wire, but in run e03 the router still moved the `dequant` program register's Metal5 wire, which has no buffered copy to tap, and one tie net's; neighbouring nets on Metal1 to Metal4 may move aside. Holding every other wire as special wiring was tried and failed (the design review's E8). Only TopVia1 to TopMetal2 and the base layers are held by the frozen check.
 - The spare flip-flops are spread over the chains by proximity, so the chains grew unevenly (1,030 to 1,050, within the 2% balance).
 - The IR drop rose from 0.074% to 0.125% with the spare cells and decoupling cells. The worst VDD point moved to an `hclk` tree buffer beside the matrix store's halo, in a rail stretch fed from one end that the spare stage filled with decoupling cells; with the 56,126 decoupling cells left out of ECO 1's DEF, sign-off's drop is 0.074% at the same currents (run l02). The rise comes from the decoupling cells' pin shapes in the drop analysis's grid, not from current; a drop analysis that models the decoupling cells' own supply current and charge was not tried.
-- The nets that ECO 1 taps for the address decode and the request were found by simulating the netlist (scripts/eco_nets.py) and are proved only by sign-off's equivalence check of the whole ECO netlist.
+- The nets that ECO 1 taps for the address decode and the request were found by simulating the netlist (scripts/eco_nets.py) and are proved only by sign-off's equivalence check of the whole ECO netlist. Synthesis of the mended RTL left the address term of bits 4 and 5 only as its complement, so ECO 1 now inverts it on a spare inverter (26 spares, 16 nets routed anew, run m01).
 - In ECO 1's bench, writes to KEEP_ISOLATED while running meet intra blocks only, and the check that both outcomes occur depends on where the crossing lands within a sweep of 4 to 28 cycles. None of sign-off's drawn mutants falls in the ECO 1 logic; eleven mutants made by hand (runs and specification) were caught by the new runs, and are not repeated by sign-off. `hresetn` in the middle of a KEEP_ISOLATED transfer is not tested on its own. The requantizer's port is `program_id`, since `program` is a reserved word.
 
 - The low-power revision gives each clock gate at most four flip-flops where the design review's L2 allows eight, because eight, spread along the data path by placement, broke the clock-pin slew limit of 150 ps at the typical corner without a buffer under the gate. The 1,535 gates (1,463 from synthesis, 72 copies made by place) cost more clock power than eight a gate would; the goal is met with 2.9 mW to spare.
@@ -77,12 +78,18 @@ The spare-cell database is made by a scripted stage on the final revision's rout
 - The low-power bench runs in sign-off's simulator take about 2.5 to 4 minutes (167 s in run l02) against a budget of 40 s, because of the gated clocks, which makes its gate-level and mutant runs slow.
 - The low-power spare-cell database has 46 islands, 28 of them in the requantizer region, against 49 and 32 in ECO 1's, because the region is narrower for the smaller netlist.
 - The five sign-off runs side by side left 575 MB of the machine's 47 GB in release-3, and the earlier release attempt on the candidate 3e20ba5, at 4 threads a run, lost one sign-off process to the kernel's memory limit. `make signoff` therefore schedules them: the peaks in runs/signoff_memory.csv, measured at the same `-j` (runs memory-1 and memory-2), and the layouts' peak while they run add up to at most 85% of the machine's memory, and a configuration without a measured peak stops it before anything starts. Peaks are sampled every 2 s, so a shorter spike can be missed, and the 15% left over also serves the page cache and any other work on the machine. The speed grade's peak at 3 threads was measured on run t06's layout (12,181 MB on t07's in release run 4). The layouts' peak was sampled by a watcher attached to a running `make layouts`, not by the wrapper that the schedule uses.
-- The clock skew of the low-power revision is 0.529 ns at slow (own check, l02), within the 0.6 ns limit but closer to it than ECO 1's 0.391 ns.
+- The own clock-tree check takes the skew over every pair of `clk` sinks with sign-off's derates, less the late-minus-early difference on the path that the two share. On release run 4's databases it gave 0.635 ns for the low-power revision and 0.614 ns for the speed grade, both set by spare islands' clock copies that came about 0.24 ns before the registers beside them, against 0.529 ns and 0.541 ns without derates. Its tree walk was not exercised on inverters, `sg13g2_lgcp_1` gates or falling-edge sinks, which no database has, and it gives the port no source latency.
+- The spare stage picks each island's clock source by placement estimates at slow (`SPARES_CLOCK_BALANCE`), which ran up to 0.37 ns from sign-off's extraction on these trees, so the speed grade's last stage, on sign-off's extraction, also puts a buffer in front of clock pins reached before 1.45 ns (with the late derate) and upsizes leaf buffers that reach one after 1.78 ns. The low-power revision has no such last step, and its skew of 0.578 ns at slow (run signoff-5) is set by spare islands.
+- In the mended base revision's first layout the tile's clock gate sat two levels below the root, and flow/post_cts.tcl, which hangs each SRAM clock pin on the nearest leaf with room, put the matrix store and the coefficient hold buffer on that gate's net, 0.8 ns before every register (skew 1.076 ns with derates). Nets that drive a buffer or a clock gate are no longer taken as leaves, and the base was laid out again from its clock tree.
+- The router can take a net the long way round an SRAM that its global route crossed, which no estimate before routing shows. The base's detailed-route stage extracts its wires and repairs slew and load once more (flow/route_repair.tcl, with the platform's extraction rules, which gave 2.71 ns where sign-off's gave 3.02 ns); the other revisions' full layouts do not, and their last stage (low power and speed grade) or sign-off's electrical check is what finds such a net there.
 
 - Global placement put each input's port buffer beside its logic, up to 1.2 mm from the pin, so the pin carried the wire: up to 0.25 pF and a 0.78 ns slew at slow, and a timing model whose lumped pin capacitance was up to 20.8 ps optimistic on `ahb_wdata[17]` in run t05. The speed grade now moves the 90 buffers further than 100 um from their pins to the pins as `buf_4` (run t06), and its models agree within 11 ps. The released databases keep the old placement: final, the spare-cell database and ECO 1 have `ahb_wdata[18]` setup arcs 11 to 12.5 ps early, inside the 15 ps tolerance (run views-2).
-- The speed grade's resets bench run fails from the all-ones start at gate level (signoff/pending). Run resets-1 shows that it follows the bench's clock period and not the netlist: the released low-power netlist fails the same way at 544.0 ns when the bench clocks it at 7.407 ns, and the speed grade's netlist passes at 8.474 ns. The locked bench takes a DRAM request at a clk edge between its random inputs' end and the reset's assertion 1 ns later, before reset has acted; the bench was not traced to show the edge and the drop side by side.
+- Up to release 1.2 the bench's random start ended its random inputs 1 ns before `rst_n` fell, so at 7.407 ns a DRAM request offered at a clk edge in between, before reset had acted, was judged, and the speed grade's gate-level resets run failed from the all-ones start (runs t05 and resets-1). The bench now keeps its inputs random until both resets have fallen; the resets run from that start fails at 544.0 ns with the old bench and passes with the new one in sign-off's simulator at RTL, seeds 1 to 8, at both periods.
+- The stop test checks that a block whose level beats have not all been taken uses no DRAM only from the first idle read on, and through the count of outstanding reads then; a read issued for it between the stop and that read would go unseen. Three of its stops hold back one output beat and one acknowledge, so that an idle that comes early fails, and acknowledges are held only in I and P pictures, since in a B picture a held one would hold the picture fence. It uses the gop case alone, and its bound of 5,000 cycles for idle compares with 3,540 cycles, the longest seen over seeds 1 to 20.
+- The reset check on the ready and valid outputs is judged 1 ps after every change, so a glitch of zero width is not seen, and at power-up nothing is judged before the first clk edge, where a reset held from time 0 first acts.
+- The bench's runs take longer with the resets, stalls and stop entry at two phases: about 72 s for the low-power revision's list in sign-off's simulator at RTL.
 - The speed grade's matrix store read keeps +0.167 ns at slow in release run 4 (+0.158 ns in run t06), without late capture clocks (+0.072 ns with 26 of them in t05). The store's clock pin cannot come much earlier than the nearest tree buffers allow, and in t05 routing took the planned offset back (an upper tree net extracted at 0.260 pF against 0.118 pF estimated); the flow's own estimate of the offset was 0.15 ns off from sign-off's.
-- The speed grade's clock tree failed the own skew check in run t06 (0.911 ns at slow, 0.631 ns typical, against 0.6 ns): the spare stage chose each island's clock source by distance alone and put the copy at its island, and island 26's copy, fed by a leaf that drives 0.311 pF, came 0.44 ns after the latest register. With each copy beside its leaf, fed by the leaf's parent (run t07), the skew is 0.541 ns at slow on sign-off's extraction; the copies' sources are still chosen by distance, not by arrival. Four of the speed grade's seven layouts failed the limit or came within 0.03 ns of it through the spare islands' clock copies (runs t02, t05 and t06). Run t07 checked the clock tree on sign-off's extraction but not region slack, which the spare stage's rerouting had moved; the release run found it.
+- Before this round the speed grade's clock tree failed the own skew check in run t06 (0.911 ns at slow, 0.631 ns typical, against 0.6 ns): the spare stage chose each island's clock source by distance alone and put the copy at its island, and island 26's copy, fed by a leaf that drives 0.311 pF, came 0.44 ns after the latest register. With each copy beside its leaf, fed by the leaf's parent (run t07), the skew is 0.541 ns at slow on sign-off's extraction; the copies' sources are still chosen by distance, not by arrival. Four of the speed grade's seven layouts failed the limit or came within 0.03 ns of it through the spare islands' clock copies (runs t02, t05 and t06). Run t07 checked the clock tree on sign-off's extraction but not region slack, which the spare stage's rerouting had moved; the release run found it.
 - The speed grade's flow keeps repair margins in its own constraints (0.1 ns everywhere, 0.7 ns into the requantizer and register block, 0.6 ns into the tile's products and sums, the register crossing at 6.4 ns), which sign-off does not see. The region's margin sits on its own registers' clock pins and so covered only the paths into it: the path out of the requantizer into the VLC output stage fell to 0.552 ns on t07's database (release run 4). Run t08 gives the registers that those paths end at the same margin in the last layout stage and repairs setup there, on sign-off's extraction (0.776 ns); the flow's earlier stages still repair those paths to the general margin only.
 - runs/signoff_memory.csv holds measured peaks at 3 threads for base (11,474 MB), final (12,064 MB), the spare-cell database (13,965 MB, release run 4; 11,786 MB in memory-1), ECO 1 (13,783 MB), final_lp (13,722 MB) and final_fast (14,630 MB), and for the layouts at 8 threads (5,929 MB). A peak varies from run to run by up to 2.2 GB, so the table keeps the highest measured. Release run 4 took 3 h 47 min by the schedule, and the machine's available memory never fell below 16.8 GB.
 
