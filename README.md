@@ -93,7 +93,7 @@ The spare-cell database is made by a scripted stage on the final revision's rout
 - The speed grade's flow keeps repair margins in its own constraints (0.1 ns everywhere, 0.7 ns into the requantizer and register block, 0.6 ns into the tile's products and sums, the register crossing at 6.4 ns), which sign-off does not see. The region's margin sits on its own registers' clock pins and so covered only the paths into it: the path out of the requantizer into the VLC output stage fell to 0.552 ns on t07's database (release run 4). Run t08 gives the registers that those paths end at the same margin in the last layout stage and repairs setup there, on sign-off's extraction (0.776 ns); the flow's earlier stages still repair those paths to the general margin only.
 - runs/signoff_memory.csv holds measured peaks at 3 threads for base (11,474 MB), final (12,064 MB), the spare-cell database (13,965 MB, release run 4; 11,786 MB in memory-1), ECO 1 (13,783 MB), final_lp (13,722 MB) and final_fast (14,630 MB), and for the layouts at 8 threads (5,929 MB). A peak varies from run to run by up to 2.2 GB, so the table keeps the highest measured. Release run 4 took 3 h 47 min by the schedule, and the machine's available memory never fell below 16.8 GB.
 
-signoff/pending holds one open item, the speed grade's resets run from the all-ones start. Because the bench is locked, the speed grade cannot pass the release bars while it stays open.
+signoff/pending is empty: the speed grade's resets run from the all-ones start, its one open item until this round, follows the bench's random start, which now holds until reset acts. Whether its gate-level run passes on the present database is for its unfinished sign-off (run signoff-5) to show.
 
 ## Building and testing
 
