@@ -75,19 +75,19 @@ Clocks
      - final
    * - ``clk`` insertion delay, mean at the registers (sign-off, no derates)
      - slow / typical / fast
-     - not measured (run unfinished)
+     - 1.600 / 1.008 / 0.674 ns
      - 1.575 / 1.010 / 0.678 ns
    * - ``clk`` insertion delay, latest of every sink with the SRAM clock pins, with sign-off's 5% late derate (own check)
      - slow / typical / fast
-     - 1.715 ns at slow, with the check's own extraction (run m01)
+     - 1.783 / 1.137 / 0.785 ns
      - 1.800 / 1.182 / 0.821 ns
    * - ``clk`` skew over the same sinks, with sign-off's 5% early and late derates and common-path pessimism removed (own check)
      - slow / typical / fast
-     - 0.305 ns at slow, with the check's own extraction (run m01)
+     - 0.323 / 0.224 / 0.182 ns
      - 0.341 / 0.247 / 0.192 ns
    * - ``hclk`` insertion delay, mean at the registers (sign-off, no derates)
      - slow / typical / fast
-     - not measured (run unfinished)
+     - 0.711 / 0.445 / 0.296 ns
      - 0.638 / 0.403 / 0.274 ns
 
 The skew is the largest difference, over every pair of sinks, between one sink's late arrival and the other's early arrival, less the late-minus-early difference at the last pin that their clock paths share. The limits are 2.7 ns of insertion delay and 0.6 ns of skew.

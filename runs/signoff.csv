@@ -1,18 +1,18 @@
 name,figure,value
 humpback_tr,bench_block_cycles,192.57
-humpback_tr,cell_area_um2,975802
+humpback_tr,cell_area_um2,975924
 humpback_tr,core_area_um2,2.79553e+06
 humpback_tr,die_area_um2,2.8244e+06
 humpback_tr,excepted_endpoints,15396
 humpback_tr,exceptions,10
-humpback_tr,hold_slack_ns,0.060677
+humpback_tr,hold_slack_ns,0.080515
 humpback_tr,max_delays_ns,8
 humpback_tr,period_ns,8.474
-humpback_tr,power_mw,76.7404
-humpback_tr,setup_slack_ns,0.459476
+humpback_tr,power_mw,76.4333
+humpback_tr,setup_slack_ns,0.425666
 humpback_tr,synth_cells,53927
 humpback_tr,timed_endpoints,46477
-humpback_tr,wire_length_um,3.92338e+06
+humpback_tr,wire_length_um,3.91332e+06
 humpback_tr_final,bench_block_cycles,192.57
 humpback_tr_final,cell_area_um2,1.05293e+06
 humpback_tr_final,core_area_um2,2.79553e+06

@@ -1,5 +1,5 @@
 configuration,threads,peak_mb,run,date,reason
-base,3,12925,signoff-5,2026-12-25,"The highest of its measured peaks: 11,474 MB in memory-1, 12,925 MB in signoff-5 on the mended RTL's first base layout."
+base,3,15161,signoff-5,2026-12-26,"The highest of its measured peaks: 11,474 MB in memory-1, 12,925 and 15,161 MB in signoff-5."
 final,3,14786,signoff-5,2026-12-25,"The highest of its measured peaks: 12,064 MB in memory-1, 14,786 MB in signoff-5 on the mended RTL's layout."
 final_spares,3,16832,signoff-5,2026-12-26,"The highest of its measured peaks: 11,786 MB in memory-1, 13,965 MB in release run 4, 14,781 MB and then 16,832 MB in signoff-5, where four runs side by side first ended it by the kernel's memory limit at 2,860 s."
 final_lp,3,16688,signoff-5,2026-12-26,"The highest of its measured peaks: 13,722 MB in memory-1, 16,688 MB in signoff-5 on the mended RTL's layout."

@@ -12,24 +12,24 @@ Figures come from run signoff-5 (runs/signoff-5.rst): the whole sign-off of each
 
 | target | limit | base | final | spares | ECO 1 | low power | 135 MHz |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | 8.474 ns (135 MHz: 7.407 ns) | run unfinished | +0.57 ns | +0.57 ns | run unfinished | +0.56 ns | run unfinished |
-| hold, every mode, slow, typical and fast | 0 ns | run unfinished | +0.01 ns (shift, fast) | +0.01 ns (shift, fast) | run unfinished | +0.09 ns (fast) | run unfinished |
-| scan shift at 25 MHz, setup | 40 ns | run unfinished | +3.50 ns | +3.50 ns | run unfinished | +2.31 ns | run unfinished |
-| port budgets, HCLK crossing and reset bounds | as specified | run unfinished | sdc, constrained and exceptions pass | sdc, constrained and exceptions pass | run unfinished | sdc, constrained and exceptions pass | run unfinished |
-| clk insertion delay, latest of every sink with SRAM clock pins and spares, slow corner, 5% late derate (own check) | 2.7 ns | run unfinished | 1.800 ns (1.715 ns without derate) | 1.878 ns (1.789 ns without derate) | run unfinished | 1.867 ns (1.778 ns without derate) | run unfinished |
-| clk skew over the same sinks, slow corner, 5% derates, common-path pessimism removed (own check) | 0.6 ns | run unfinished | 0.341 ns (0.240 ns without derates) | 0.418 ns (0.313 ns without derates) | run unfinished | 0.578 ns (0.496 ns without derates) | run unfinished |
-| static IR drop per rail, fed at the TopMetal2 crossings, with sign-off's power | 2% | run unfinished | 0.068% (81.22 mW) | 0.150% (82.05 mW) | run unfinished | 0.145% (63.49 mW) | run unfinished |
-| sustained rate, cycles per block (bench run workload) | 242.8 (135 MHz: 194.5) | run unfinished | 192.57 | 192.57 | run unfinished | 192.57 | run unfinished |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | 8.474 ns (135 MHz: 7.407 ns) | +0.43 ns | +0.57 ns | +0.57 ns | run unfinished | +0.56 ns | run unfinished |
+| hold, every mode, slow, typical and fast | 0 ns | +0.08 ns (fast) | +0.01 ns (shift, fast) | +0.01 ns (shift, fast) | run unfinished | +0.09 ns (fast) | run unfinished |
+| scan shift at 25 MHz, setup | 40 ns | +3.05 ns | +3.50 ns | +3.50 ns | run unfinished | +2.31 ns | run unfinished |
+| port budgets, HCLK crossing and reset bounds | as specified | sdc, constrained and exceptions pass | sdc, constrained and exceptions pass | sdc, constrained and exceptions pass | run unfinished | sdc, constrained and exceptions pass | run unfinished |
+| clk insertion delay, latest of every sink with SRAM clock pins and spares, slow corner, 5% late derate (own check) | 2.7 ns | 1.783 ns (1.698 ns without derate) | 1.800 ns (1.715 ns without derate) | 1.878 ns (1.789 ns without derate) | run unfinished | 1.867 ns (1.778 ns without derate) | run unfinished |
+| clk skew over the same sinks, slow corner, 5% derates, common-path pessimism removed (own check) | 0.6 ns | 0.323 ns (0.213 ns without derates) | 0.341 ns (0.240 ns without derates) | 0.418 ns (0.313 ns without derates) | run unfinished | 0.578 ns (0.496 ns without derates) | run unfinished |
+| static IR drop per rail, fed at the TopMetal2 crossings, with sign-off's power | 2% | 0.080% (76.43 mW) | 0.068% (81.22 mW) | 0.150% (82.05 mW) | run unfinished | 0.145% (63.49 mW) | run unfinished |
+| sustained rate, cycles per block (bench run workload) | 242.8 (135 MHz: 194.5) | 192.57 | 192.57 | 192.57 | run unfinished | 192.57 | run unfinished |
 | last product to first requantized level (asserted in the bench) | 8 / 11 cycles | asserted | asserted | asserted | asserted | asserted | asserted |
-| utilization of the free core on the final DEF (own floorplan check) | 45% to 60% | run unfinished | 57.99% | 58.79% | run unfinished | 55.72% | run unfinished |
-| setup slack through the requantizer and the register block, slow (own check, make region-slack) | low power and 135 MHz: 0.6 ns | run unfinished | - | - | run unfinished | requant from 1.062 ns, requant to 1.062 ns, regs from 2.051 ns, regs to 1.001 ns | run unfinished |
-| scan chains, flip-flops (own checks) | within 2% | run unfinished | 1026 to 1027 | 1030 to 1050 | run unfinished | 1032 to 1041 | run unfinished |
-| DRC, LVS, antennas | clean | run unfinished | 0, clean, 0 | 0, clean, 0 | run unfinished | 0, clean, 0 | run unfinished |
-| coverage, lines and branches | 90% | run unfinished | 99.1%, 98.8% | 99.1%, 98.8% | run unfinished | 98.9%, 98.6% | run unfinished |
-| mutants caught, all and control | 26 of 30, 14 of 20 | run unfinished | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | run unfinished | 28 of 30, 19 of 20 | run unfinished |
-| cells (synthesized; planned about 29,000, ceiling 58,000) | 58,000 | run unfinished | 57,899 | 57,899 | run unfinished | 45,657 | run unfinished |
-| power in sign-off's window of the workload run (whole run for base, final, spares and ECO 1; 200 to 1,300 us for low power; 200 to 1,120 us at 7.407 ns for 135 MHz) | low power 66.2 mW, 135 MHz 78.0 mW | run unfinished | 81.22 mW | 82.05 mW | run unfinished | 63.49 mW | run unfinished |
-| sign-off verdict, and own checks | SIGNOFF PASS, every own check | run unfinished | PASS, own checks PASS | PASS, own checks PASS | run unfinished | PASS, own checks PASS | run unfinished |
+| utilization of the free core on the final DEF (own floorplan check) | 45% to 60% | 53.75% | 57.99% | 58.79% | run unfinished | 55.72% | run unfinished |
+| setup slack through the requantizer and the register block, slow (own check, make region-slack) | low power and 135 MHz: 0.6 ns | - | - | - | run unfinished | requant from 1.062 ns, requant to 1.062 ns, regs from 2.051 ns, regs to 1.001 ns | run unfinished |
+| scan chains, flip-flops (own checks) | within 2% | 934 to 935 | 1026 to 1027 | 1030 to 1050 | run unfinished | 1032 to 1041 | run unfinished |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | run unfinished | 0, clean, 0 | run unfinished |
+| coverage, lines and branches | 90% | 99.1%, 98.7% | 99.1%, 98.8% | 99.1%, 98.8% | run unfinished | 98.9%, 98.6% | run unfinished |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | run unfinished | 28 of 30, 19 of 20 | run unfinished |
+| cells (synthesized; planned about 29,000, ceiling 58,000) | 58,000 | 53,927 | 57,899 | 57,899 | run unfinished | 45,657 | run unfinished |
+| power in sign-off's window of the workload run (whole run for base, final, spares and ECO 1; 200 to 1,300 us for low power; 200 to 1,120 us at 7.407 ns for 135 MHz) | low power 66.2 mW, 135 MHz 78.0 mW | 76.43 mW | 81.22 mW | 82.05 mW | run unfinished | 63.49 mW | run unfinished |
+| sign-off verdict, and own checks | SIGNOFF PASS, every own check | PASS, own checks PASS | PASS, own checks PASS | PASS, own checks PASS | run unfinished | PASS, own checks PASS | run unfinished |
 | outline, die area | 3:2, 50% of the base netlist; 2,824,000 to 2,825,000 um2 | 2058.3 x 1372.2 um, 2,824,399 um2 | the same outline | the same outline | the same outline | the same outline | the same outline |
 | frozen against the previous database (sign-off) | as listed | - | ports, pins, pin order, outline of the base | placement, ports, pins, pin order, outline of the final | base layers, ports, pins, pin order, outline, TopVia1 to TopMetal2 of the spares | ports, pins, pin order, outline of the base | ports, pins, pin order, outline of the base |
 | spare cells (run m01) | - | none | none | 49 islands, 956 cells, 1.84 nF of decoupling cells | 26 spares used, 16 nets routed anew | 46 islands, 918 cells, 2.03 nF of decoupling cells | 46 islands, 899 cells, 1.99 nF of decoupling cells |
@@ -39,7 +39,7 @@ The block is flat, so no flat timing across a hierarchy applies.
 
 ## Status
 
-**Release 1.3 is not made.** Two port faults were found in every revision and mended in the RTL (commit ae71202): `dram_rd_rsp_ready` was high while `rst_n` held the `clk` domain in reset, and STATUS idle never came when run was cleared inside a macroblock or the input paused between its blocks (Humpback-tr interface, Registers). The bench gained a check of every ready and valid output in reset and a stop test, each seen to fail on the unmended RTL and to pass on the mended one, and every revision now runs its resets and stall runs at two `hclk` phases. Every database was laid out again from the mended RTL (run m01), and each was signed off in the work checkout with `make REVISION=<configuration> signoff-revision SIGNOFF_ARGS="--record -j 3"` (run signoff-5): the final revision, the spare-cell database and the low-power revision gave SIGNOFF PASS and passed every own check; the speed grade's run, the base's second run (on the database laid out again from its clock tree) and ECO 1's had not finished, and ECO 1's had not started (runs/signoff-5.rst). The own clock-tree check now measures insertion and skew with sign-off's 5% derates and common-path pessimism removed. A release run of a clean checkout and the views of these databases have not run, so no release carries the mends yet.
+**Release 1.3 is not made.** Two port faults were found in every revision and mended in the RTL (commit ae71202): `dram_rd_rsp_ready` was high while `rst_n` held the `clk` domain in reset, and STATUS idle never came when run was cleared inside a macroblock or the input paused between its blocks (Humpback-tr interface, Registers). The bench gained a check of every ready and valid output in reset and a stop test, each seen to fail on the unmended RTL and to pass on the mended one, and every revision now runs its resets and stall runs at two `hclk` phases. Every database was laid out again from the mended RTL (run m01), and each was signed off in the work checkout with `make REVISION=<configuration> signoff-revision SIGNOFF_ARGS="--record -j 3"` (run signoff-5): the base (laid out again from its clock tree), the final revision, the spare-cell database and the low-power revision gave SIGNOFF PASS and passed every own check; the speed grade's run had not finished, and ECO 1's had not started (runs/signoff-5.rst). The own clock-tree check now measures insertion and skew with sign-off's 5% derates and common-path pessimism removed. A release run of a clean checkout and the views of these databases have not run, so no release carries the mends yet.
 
 Releases 1.0 to 1.2 carry both port faults. A chip built as the integration notes say resets the memory controller's port with `rst_n`, so it offers no read data in reset; software that stops the engine inside a macroblock must set run again to finish it before it can rewrite the offset tables, the shift-matrix store or ERRBASE.
 
@@ -80,7 +80,7 @@ The spare-cell database is made by a scripted stage on the final revision's rout
 - The five sign-off runs side by side left 575 MB of the machine's 47 GB in release-3, and the earlier release attempt on the candidate 3e20ba5, at 4 threads a run, lost one sign-off process to the kernel's memory limit. `make signoff` therefore schedules them: the peaks in runs/signoff_memory.csv, measured at the same `-j` (runs memory-1 and memory-2), and the layouts' peak while they run add up to at most 85% of the machine's memory, and a configuration without a measured peak stops it before anything starts. Peaks are sampled every 2 s, so a shorter spike can be missed, and the 15% left over also serves the page cache and any other work on the machine. The speed grade's peak at 3 threads was measured on run t06's layout (12,181 MB on t07's in release run 4). The layouts' peak was sampled by a watcher attached to a running `make layouts`, not by the wrapper that the schedule uses.
 - The own clock-tree check takes the skew over every pair of `clk` sinks with sign-off's derates, less the late-minus-early difference on the path that the two share. On release run 4's databases it gave 0.635 ns for the low-power revision and 0.614 ns for the speed grade, both set by spare islands' clock copies that came about 0.24 ns before the registers beside them, against 0.529 ns and 0.541 ns without derates. Its tree walk was not exercised on inverters, `sg13g2_lgcp_1` gates or falling-edge sinks, which no database has, and it gives the port no source latency.
 - The spare stage picks each island's clock source by placement estimates at slow (`SPARES_CLOCK_BALANCE`), which ran up to 0.37 ns from sign-off's extraction on these trees, so the speed grade's last stage, on sign-off's extraction, also puts a buffer in front of clock pins reached before 1.45 ns (with the late derate) and upsizes leaf buffers that reach one after 1.78 ns. The low-power revision has no such last step, and its skew of 0.578 ns at slow (run signoff-5) is set by spare islands.
-- In the mended base revision's first layout the tile's clock gate sat two levels below the root, and flow/post_cts.tcl, which hangs each SRAM clock pin on the nearest leaf with room, put the matrix store and the coefficient hold buffer on that gate's net, 0.8 ns before every register (skew 1.076 ns with derates). Nets that drive a buffer or a clock gate are no longer taken as leaves, and the base was laid out again from its clock tree.
+- In the mended base revision's first layout the tile's clock gate sat two levels below the root, and flow/post_cts.tcl, which hangs each SRAM clock pin on the nearest leaf with room, put the matrix store and the coefficient hold buffer on that gate's net, 0.8 ns before every register (skew 1.076 ns with derates). Nets that drive a buffer or a clock gate are no longer taken as leaves, and the base, laid out again from its clock tree, reads 0.323 ns (run signoff-5).
 - The router can take a net the long way round an SRAM that its global route crossed, which no estimate before routing shows. The base's detailed-route stage extracts its wires and repairs slew and load once more (flow/route_repair.tcl, with the platform's extraction rules, which gave 2.71 ns where sign-off's gave 3.02 ns); the other revisions' full layouts do not, and their last stage (low power and speed grade) or sign-off's electrical check is what finds such a net there.
 
 - Global placement put each input's port buffer beside its logic, up to 1.2 mm from the pin, so the pin carried the wire: up to 0.25 pF and a 0.78 ns slew at slow, and a timing model whose lumped pin capacitance was up to 20.8 ps optimistic on `ahb_wdata[17]` in run t05. The speed grade now moves the 90 buffers further than 100 um from their pins to the pins as `buf_4` (run t06), and its models agree within 11 ps. The released databases keep the old placement: final, the spare-cell database and ECO 1 have `ahb_wdata[18]` setup arcs 11 to 12.5 ps early, inside the 15 ps tolerance (run views-2).
