@@ -189,4 +189,4 @@ Speed grade (final_fast)
 
 The speed grade is the low-power revision's function closed at a ``clk`` period of 7.407 ns (135 MHz), in a new layout of the same slot (Humpback-tr specification, Speed grade). Outline, pins, pin order, SRAM places and supply straps are the base revision's, and its abstract must equal the final revision's. The port budgets are unchanged in nanoseconds (VLD 3.4 ns, VLC 3.8 ns, DRAM 4.6 ns each way, AHB-Lite 5.3 ns of its 13.333 ns), so a chip that moves its engines to 135 MHz keeps its wiring budgets, and the reset and register crossing bounds are 7.0 ns. Its constraints are constraints/humpback_tr_final_fast.func.sdc and .shift.sdc, and ``make views`` writes them with the views into ``build/views/final_fast``. Each input whose port buffer would stand more than 100 um from its pin has its buffer, a ``buf_4``, at the pin (90 of the 200 inputs), so a pin presents one buffer's input and a short wire to the chip's driver, and the timing models need not lump a long wire into a pin capacitance. Ports, registers and software behaviour are the low-power revision's, cycle for cycle.
 
-The matrix store's clock pin is reached before some of its capture registers on purpose, and some capture registers sit a buffer below their leaves, so the ``clk`` tree is not balanced there. On the mended RTL's layout the last layout stage puts a buffer in front of clock pins reached early and gives late leaves a stronger buffer, on sign-off's extraction (run m01); its skew over every ``clk`` sink with sign-off's derates and common-path pessimism removed was 0.618 ns at slow on the stage's previous try, and the present database's sign-off had not finished when this was written (run signoff-5). A chip that balances its own flip-flops against this block should use the block's timing models, which carry the latency of each port's register.
+The matrix store's clock pin is reached before some of its capture registers on purpose, and some capture registers sit a buffer below their leaves, so the ``clk`` tree is not balanced there. On the mended RTL's layout the last layout stage puts a buffer in front of clock pins reached early and gives late leaves a stronger buffer, on sign-off's extraction (run m01); its skew over every ``clk`` sink with sign-off's derates and common-path pessimism removed is 0.469 ns at slow, with an insertion of 1.814 ns, on the extraction of its sign-off run, which had not finished when this was written (run signoff-5; 0.618 ns on the stage's previous try). A chip that balances its own flip-flops against this block should use the block's timing models, which carry the latency of each port's register.

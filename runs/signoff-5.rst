@@ -89,5 +89,5 @@ The README's table of targets is made from these runs' report.json and own-check
 Not run or not checked
 ----------------------
 
-- ECO 1's sign-off, and the speed grade's whole sign-off and its own checks, did not finish in this round. The speed grade's partial runs on its first and fourth last-stage databases passed parasitics, corners, slack and electrical; its present database (m01's last) has no finished check of its own but those that its unfinished run printed (26 passed).
+- ECO 1's sign-off and the speed grade's whole sign-off did not finish in this round. On the speed grade's run's extraction, ``make REVISION=final_fast clock-tree region-slack`` passed: insertion 1.814 ns and skew 0.469 ns at slow with derates (1.727 and 0.364 ns without; early sink ``spare_38_1``, late ``u_tile.product[0][0][6]``), region slack requant from 0.754 ns, requant to 0.728 ns, regs from 1.575 ns, regs to 1.006 ns (own check on its unfinished run's extraction); its other own checks did not run. The speed grade's partial runs on its first and fourth last-stage databases passed parasitics, corners, slack and electrical; its present database (m01's last) has no finished check of its own but those that its unfinished run printed (26 passed).
 - No view was built from these databases, and no release run of a clean checkout was made.

@@ -16,13 +16,13 @@ Figures come from run signoff-5 (runs/signoff-5.rst): the whole sign-off of each
 | hold, every mode, slow, typical and fast | 0 ns | +0.08 ns (fast) | +0.01 ns (shift, fast) | +0.01 ns (shift, fast) | run unfinished | +0.09 ns (fast) | run unfinished |
 | scan shift at 25 MHz, setup | 40 ns | +3.05 ns | +3.50 ns | +3.50 ns | run unfinished | +2.31 ns | run unfinished |
 | port budgets, HCLK crossing and reset bounds | as specified | sdc, constrained and exceptions pass | sdc, constrained and exceptions pass | sdc, constrained and exceptions pass | run unfinished | sdc, constrained and exceptions pass | run unfinished |
-| clk insertion delay, latest of every sink with SRAM clock pins and spares, slow corner, 5% late derate (own check) | 2.7 ns | 1.783 ns (1.698 ns without derate) | 1.800 ns (1.715 ns without derate) | 1.878 ns (1.789 ns without derate) | run unfinished | 1.867 ns (1.778 ns without derate) | run unfinished |
-| clk skew over the same sinks, slow corner, 5% derates, common-path pessimism removed (own check) | 0.6 ns | 0.323 ns (0.213 ns without derates) | 0.341 ns (0.240 ns without derates) | 0.418 ns (0.313 ns without derates) | run unfinished | 0.578 ns (0.496 ns without derates) | run unfinished |
+| clk insertion delay, latest of every sink with SRAM clock pins and spares, slow corner, 5% late derate (own check) | 2.7 ns | 1.783 ns (1.698 ns without derate) | 1.800 ns (1.715 ns without derate) | 1.878 ns (1.789 ns without derate) | run unfinished | 1.867 ns (1.778 ns without derate) | 1.814 ns (1.727 ns without derate), on its unfinished run's extraction |
+| clk skew over the same sinks, slow corner, 5% derates, common-path pessimism removed (own check) | 0.6 ns | 0.323 ns (0.213 ns without derates) | 0.341 ns (0.240 ns without derates) | 0.418 ns (0.313 ns without derates) | run unfinished | 0.578 ns (0.496 ns without derates) | 0.469 ns (0.364 ns without derates), on its unfinished run's extraction |
 | static IR drop per rail, fed at the TopMetal2 crossings, with sign-off's power | 2% | 0.080% (76.43 mW) | 0.068% (81.22 mW) | 0.150% (82.05 mW) | run unfinished | 0.145% (63.49 mW) | run unfinished |
 | sustained rate, cycles per block (bench run workload) | 242.8 (135 MHz: 194.5) | 192.57 | 192.57 | 192.57 | run unfinished | 192.57 | run unfinished |
 | last product to first requantized level (asserted in the bench) | 8 / 11 cycles | asserted | asserted | asserted | asserted | asserted | asserted |
 | utilization of the free core on the final DEF (own floorplan check) | 45% to 60% | 53.75% | 57.99% | 58.79% | run unfinished | 55.72% | run unfinished |
-| setup slack through the requantizer and the register block, slow (own check, make region-slack) | low power and 135 MHz: 0.6 ns | - | - | - | run unfinished | requant from 1.062 ns, requant to 1.062 ns, regs from 2.051 ns, regs to 1.001 ns | run unfinished |
+| setup slack through the requantizer and the register block, slow (own check, make region-slack) | low power and 135 MHz: 0.6 ns | - | - | - | run unfinished | requant from 1.062 ns, requant to 1.062 ns, regs from 2.051 ns, regs to 1.001 ns | requant from 0.754 ns, requant to 0.728 ns, regs from 1.575 ns, regs to 1.006 ns (own check on its unfinished run's extraction) |
 | scan chains, flip-flops (own checks) | within 2% | 934 to 935 | 1026 to 1027 | 1030 to 1050 | run unfinished | 1032 to 1041 | run unfinished |
 | DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | run unfinished | 0, clean, 0 | run unfinished |
 | coverage, lines and branches | 90% | 99.1%, 98.7% | 99.1%, 98.8% | 99.1%, 98.8% | run unfinished | 98.9%, 98.6% | run unfinished |
@@ -39,7 +39,7 @@ The block is flat, so no flat timing across a hierarchy applies.
 
 ## Status
 
-**Release 1.3 is not made.** Two port faults were found in every revision and mended in the RTL (commit ae71202): `dram_rd_rsp_ready` was high while `rst_n` held the `clk` domain in reset, and STATUS idle never came when run was cleared inside a macroblock or the input paused between its blocks (Humpback-tr interface, Registers). The bench gained a check of every ready and valid output in reset and a stop test, each seen to fail on the unmended RTL and to pass on the mended one, and every revision now runs its resets and stall runs at two `hclk` phases. Every database was laid out again from the mended RTL (run m01), and each was signed off in the work checkout with `make REVISION=<configuration> signoff-revision SIGNOFF_ARGS="--record -j 3"` (run signoff-5): the base (laid out again from its clock tree), the final revision, the spare-cell database and the low-power revision gave SIGNOFF PASS and passed every own check; the speed grade's run had not finished, and ECO 1's had not started (runs/signoff-5.rst). The own clock-tree check now measures insertion and skew with sign-off's 5% derates and common-path pessimism removed. A release run of a clean checkout and the views of these databases have not run, so no release carries the mends yet.
+**Release 1.3 is not made.** Two port faults were found in every revision and mended in the RTL (commit ae71202): `dram_rd_rsp_ready` was high while `rst_n` held the `clk` domain in reset, and STATUS idle never came when run was cleared inside a macroblock or the input paused between its blocks (Humpback-tr interface, Registers). The bench gained a check of every ready and valid output in reset and a stop test, each seen to fail on the unmended RTL and to pass on the mended one, and every revision now runs its resets and stall runs at two `hclk` phases. Every database was laid out again from the mended RTL (run m01), and each was signed off in the work checkout with `make REVISION=<configuration> signoff-revision SIGNOFF_ARGS="--record -j 3"` (run signoff-5): the base (laid out again from its clock tree), the final revision, the spare-cell database and the low-power revision gave SIGNOFF PASS and passed every own check; the speed grade's run had not finished (its own clock-tree and region-slack checks, run on that run's extraction, pass: 0.469 ns of skew at slow), and ECO 1's had not started (runs/signoff-5.rst). The own clock-tree check now measures insertion and skew with sign-off's 5% derates and common-path pessimism removed. A release run of a clean checkout and the views of these databases have not run, so no release carries the mends yet.
 
 Releases 1.0 to 1.2 carry both port faults. A chip built as the integration notes say resets the memory controller's port with `rst_n`, so it offers no read data in reset; software that stops the engine inside a macroblock must set run again to finish it before it can rewrite the offset tables, the shift-matrix store or ERRBASE.
 
