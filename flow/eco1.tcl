@@ -46,13 +46,44 @@ proc net_place {net} {
   return [center [[lindex [$net getITerms] 0] getInst]]
 }
 
-# of the nets that carry one term, the nearest that has no wire on a held layer
+# Liberty's fanout limit, which sign-off's electrical check applies to every output
+set fanout_limit 8
+
+# loads on a net: its cells' inputs and its output ports
+proc net_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# A net at the fanout limit is tapped at the input of the buffer that drives it, which carries the
+# same value; a net at the limit that no buffer drives stops the ECO.
+proc with_room {net} {
+  while {[net_loads $net] >= $::fanout_limit} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      error "eco1.tcl: [$net getName] is at the fanout limit and no buffer drives it"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# of the nets that carry one term, the nearest that has room for one more load and no wire on a
+# held layer; none when every one is at the fanout limit
 proc nearest_net {names x y} {
   set best ""
   foreach name $names {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} {
       error "eco1.tcl: no net $name"
+    }
+    if {[net_loads $net] >= $::fanout_limit} {
+      continue
     }
     lassign [net_place $net] nx ny
     set distance [expr {abs($nx - $x) + abs($ny - $y)}]
@@ -164,6 +195,7 @@ proc gate {function inputs name x y} {
   global block log
   set xs [list $x]
   set ys [list $y]
+  set inputs [lmap net $inputs {with_room $net}]
   foreach net $inputs {
     lassign [net_place $net] nx ny
     lappend xs $nx
@@ -200,10 +232,15 @@ proc gate {function inputs name x y} {
 
 # a term's nearest net, or a spare inverter on its complement where synthesis left only that
 proc term_net {target x y} {
-  if {[llength $::eco_net($target)] > 0} {
-    return [nearest_net $::eco_net($target) $x $y]
+  set net [nearest_net $::eco_net($target) $x $y]
+  if {$net ne ""} {
+    return $net
   }
-  return [gate inv [list [nearest_net $::eco_net_complement($target) $x $y]] eco1_${target} $x $y]
+  set complement [nearest_net $::eco_net_complement($target) $x $y]
+  if {$complement eq ""} {
+    error "eco1.tcl: every net of term $target and of its complement is at the fanout limit"
+  }
+  return [gate inv [list $complement] eco1_${target} $x $y]
 }
 
 # a spare flip-flop becomes a register of the RTL, keeping its clock, reset and chain
