@@ -180,7 +180,7 @@ Software that uses ECO 1 writes KEEP_ISOLATED (0x030) with bit p set to keep the
 Low-power revision (release 1.2)
 --------------------------------
 
-Release 1.2 adds the low-power revision, final_lp: ECO 1's function with register clock gating, laid out anew in the base revision's floorplan with spare islands (Humpback-tr specification, Low-power revision). It is a drop-in for ECO 1's slot. Outline, pins, pin order, SRAM places and supply straps are the base revision's, which sign-off's frozen check compares. ``make views`` builds its views into ``build/views/final_lp``, and ``make views-check`` compares its abstract with the final revision's. In release-3 both passed on the released layout: the abstract equals the final revision's line for line, and the timing models agree with the layout within 15 ps on every setup and hold arc. In release-3 the early clock-to-output arcs of ``dram_rd_rsp_ready`` and ``dram_wr_data_last`` came out earlier in the model than in the layout, by up to 230 ps at the slow corner (129 ps typical, 82 ps fast), because the model's session timed the inputs of their last gate, bits of one counter, as switching together. Both views sessions now time them apart, as sign-off does, and the low-power revision's models then agree with its layout within 2.4 ps on every clock-to-output arc. Ports, registers and software behaviour are ECO 1's, cycle for cycle.
+Release 1.2 adds the low-power revision, final_lp: ECO 1's function with register clock gating, laid out anew in the base revision's floorplan with spare islands (Humpback-tr specification, Low-power revision). It is a drop-in for ECO 1's slot. Outline, pins, pin order, SRAM places and supply straps are the base revision's, which sign-off's frozen check compares. ``make views`` builds its views into ``build/views/final_lp``, and ``make views-check`` compares its abstract with the final revision's and its timing models with the layout's own port timing at each corner. On the mended RTL's layout (run views-3) the abstract equals the final revision's line for line, and the models agree with the layout within 15 ps on every arc but one: the setup arc of ``ahb_wdata[30]`` at the fast corner is 15.2 ps optimistic, because that input's port buffer stands 1.08 mm from its pin and the model lumps the wire into the pin's capacitance. A chip that meets the AHB-Lite input budget with less than 16 ps to spare at the fast corner should time that input from the block's layout and parasitics rather than from its model. Ports, registers and software behaviour are ECO 1's, cycle for cycle.
 
 The chip sees a different clock load: in run l02, 1,535 clock gates and 1,323 free flip-flops hung on the ``clk`` tree in place of about 8,200 flip-flops, and the tree had 762 buffers against ECO 1's 1,373. On the mended RTL's layout (run signoff-5) the insertion delay is 1.867 ns and the skew 0.578 ns over every ``clk`` sink at the slow corner, with sign-off's derates and common-path pessimism removed (1.778 ns and 0.496 ns without), power over the streaming window is 63.49 mW and the static drop 0.145% at the same feed points. Run l02 measured 56.90 mW over the whole workload, against ECO 1's 88.32 mW over the window and 82.2 mW over the whole run, on the RTL before the port mends. Its eight scan chains are 1,032 to 1,041 flip-flops long, ``scan_en`` opens every gate in shift, and chain 7 starts with the ``hclk`` flip-flops behind the lockup latch.
 
@@ -189,4 +189,4 @@ Speed grade (final_fast)
 
 The speed grade is the low-power revision's function closed at a ``clk`` period of 7.407 ns (135 MHz), in a new layout of the same slot (Humpback-tr specification, Speed grade). Outline, pins, pin order, SRAM places and supply straps are the base revision's, and its abstract must equal the final revision's. The port budgets are unchanged in nanoseconds (VLD 3.4 ns, VLC 3.8 ns, DRAM 4.6 ns each way, AHB-Lite 5.3 ns of its 13.333 ns), so a chip that moves its engines to 135 MHz keeps its wiring budgets, and the reset and register crossing bounds are 7.0 ns. Its constraints are constraints/humpback_tr_final_fast.func.sdc and .shift.sdc, and ``make views`` writes them with the views into ``build/views/final_fast``. Each input whose port buffer would stand more than 100 um from its pin has its buffer, a ``buf_4``, at the pin (90 of the 200 inputs), so a pin presents one buffer's input and a short wire to the chip's driver, and the timing models need not lump a long wire into a pin capacitance. Ports, registers and software behaviour are the low-power revision's, cycle for cycle.
 
-The matrix store's clock pin is reached before some of its capture registers on purpose, and some capture registers sit a buffer below their leaves, so the ``clk`` tree is not balanced there. On the mended RTL's layout the last layout stage puts a buffer in front of clock pins reached early and gives late leaves a stronger buffer, on sign-off's extraction (run m01); its skew over every ``clk`` sink with sign-off's derates and common-path pessimism removed is 0.469 ns at slow, with an insertion of 1.814 ns, on the extraction of its sign-off run, which had not finished when this was written (run signoff-5; 0.618 ns on the stage's previous try). A chip that balances its own flip-flops against this block should use the block's timing models, which carry the latency of each port's register.
+The matrix store's clock pin is reached before some of its capture registers on purpose, and some capture registers sit a buffer below their leaves, so the ``clk`` tree is not balanced there. On the mended RTL's layout the last layout stage puts a buffer in front of clock pins reached early and gives late leaves a stronger buffer, on sign-off's extraction (run m01); its skew over every ``clk`` sink with sign-off's derates and common-path pessimism removed is 0.469 ns at slow, with an insertion of 1.814 ns, on its sign-off run's extraction (run signoff-5). The buffer in front of early clock pins also reaches the matrix store's clock pin, which then comes 0.01 ns after its capture registers at slow, so the store's read is the block's worst setup path at 135 MHz, +0.108 ns at slow. A chip that balances its own flip-flops against this block should use the block's timing models, which carry the latency of each port's register.

@@ -54,3 +54,6 @@ signoff-5 final_spares,sign-off,0.57,0.00,0.01,,0,1067431
 signoff-5 final_lp,sign-off,0.56,0.00,0.09,,0,1011610
 signoff-5 base (first pass; superseded),sign-off,0.46,0.00,0.06,,0,975802
 signoff-5 base,sign-off,0.43,0.00,0.08,,0,975924
+signoff-5 final_fast,sign-off,0.11,0.00,0.09,,0,1022500
+signoff-5 final_eco1 (first ECO database; superseded),sign-off,0.42,0.00,0.01,,0,1067430
+signoff-5 final_eco1,sign-off,0.40,0.00,0.01,,0,1067431

@@ -27,34 +27,34 @@ humpback_tr_final,setup_slack_ns,0.568702
 humpback_tr_final,synth_cells,57899
 humpback_tr_final,timed_endpoints,50875
 humpback_tr_final,wire_length_um,4.12362e+06
-humpback_tr_final_eco1,bench_block_cycles,192.55
-humpback_tr_final_eco1,cell_area_um2,1.07556e+06
+humpback_tr_final_eco1,bench_block_cycles,192.57
+humpback_tr_final_eco1,cell_area_um2,1.06743e+06
 humpback_tr_final_eco1,core_area_um2,2.79553e+06
 humpback_tr_final_eco1,die_area_um2,2.8244e+06
-humpback_tr_final_eco1,excepted_endpoints,18098
+humpback_tr_final_eco1,excepted_endpoints,18100
 humpback_tr_final_eco1,exceptions,10
-humpback_tr_final_eco1,hold_slack_ns,0.018591
+humpback_tr_final_eco1,hold_slack_ns,0.014923
 humpback_tr_final_eco1,max_delays_ns,8
 humpback_tr_final_eco1,period_ns,8.474
-humpback_tr_final_eco1,power_mw,82.2045
-humpback_tr_final_eco1,setup_slack_ns,0.584312
-humpback_tr_final_eco1,synth_cells,57705
-humpback_tr_final_eco1,timed_endpoints,51271
-humpback_tr_final_eco1,wire_length_um,4.24632e+06
-humpback_tr_final_fast,bench_block_cycles,192.55
-humpback_tr_final_fast,cell_area_um2,1.01762e+06
+humpback_tr_final_eco1,power_mw,82.0512
+humpback_tr_final_eco1,setup_slack_ns,0.401824
+humpback_tr_final_eco1,synth_cells,57742
+humpback_tr_final_eco1,timed_endpoints,51275
+humpback_tr_final_eco1,wire_length_um,4.15785e+06
+humpback_tr_final_fast,bench_block_cycles,192.57
+humpback_tr_final_fast,cell_area_um2,1.0225e+06
 humpback_tr_final_fast,core_area_um2,2.79553e+06
 humpback_tr_final_fast,die_area_um2,2.8244e+06
-humpback_tr_final_fast,excepted_endpoints,21238
+humpback_tr_final_fast,excepted_endpoints,21182
 humpback_tr_final_fast,exceptions,10
-humpback_tr_final_fast,hold_slack_ns,0.086906
+humpback_tr_final_fast,hold_slack_ns,0.094853
 humpback_tr_final_fast,max_delays_ns,7
 humpback_tr_final_fast,period_ns,7.407
-humpback_tr_final_fast,power_mw,73.5659
-humpback_tr_final_fast,setup_slack_ns,0.16745
-humpback_tr_final_fast,synth_cells,45879
-humpback_tr_final_fast,timed_endpoints,54393
-humpback_tr_final_fast,wire_length_um,4.03958e+06
+humpback_tr_final_fast,power_mw,73.1126
+humpback_tr_final_fast,setup_slack_ns,0.108315
+humpback_tr_final_fast,synth_cells,45910
+humpback_tr_final_fast,timed_endpoints,54339
+humpback_tr_final_fast,wire_length_um,4.0375e+06
 humpback_tr_final_lp,bench_block_cycles,192.57
 humpback_tr_final_lp,cell_area_um2,1.01161e+06
 humpback_tr_final_lp,core_area_um2,2.79553e+06
