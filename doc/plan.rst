@@ -607,7 +607,7 @@ Speed grade
 
 The speed grade (final_fast) is the low-power revision closed at a core clock of 7.407 ns (135 MHz), for the rate-shaper ASIC's next version, as a drop-in for the same slot. Its function, registers and ports are the low-power revision's, cycle for cycle, and ECO 1's bench and cases run on it unchanged, at the new period. Every target of the block holds at 7.407 ns. The port budgets stay in nanoseconds, since they come from the chip's wiring and the neighbours (VLD 3.4 ns, VLC 3.8 ns, DRAM 4.6 ns each way, AHB-Lite 5.3 ns of its 13.333 ns), and the resets and the register crossing are bounded at 7.0 ns, under one core period. Its constraints are the revision's own files (constraints/humpback_tr_final_fast.*), by mode as in the other revisions.
 
-The speed grade changes no RTL. The plan's steps for the tile's multipliers (a sized operand fan-out, a faster final adder, a recoded matrix operand, and a second stage only if those fail) and for the requantizer's divider were held back until the placed paths showed a need. The multiplier path missed by 0.543 ns after placement, 37 cells deep, with each operand bit driving its partial products through a ``buf_2`` and an ``inv_1`` into 119 fF, and timing repair sized that fan-out and closed it. The layout kept it closed with repair margins alone (runs t01 to t05), so eco/final_fast.patch does not exist and the revision's sources are the low-power revision's. The bench's block_cycles stays 192.55, and the latency from a block's last product to its first requantized level stays 9 cycles, against the limit of 11.
+The speed grade changes no RTL. The plan's steps for the tile's multipliers (a sized operand fan-out, a faster final adder, a recoded matrix operand, and a second stage only if those fail) and for the requantizer's divider were held back until the placed paths showed a need. The multiplier path missed by 0.543 ns after placement, 37 cells deep, with each operand bit driving its partial products through a ``buf_2`` and an ``inv_1`` into 119 fF, and timing repair sized that fan-out and closed it. The layout kept it closed with repair margins alone (runs t01 to t05), so eco/final_fast.patch does not exist and the revision's sources are the low-power revision's. The bench's block_cycles stays 192.57, and the latency from a block's last product to its first requantized level stays 9 cycles, against the limit of 11.
 
 Timing at 7.407 ns
 ~~~~~~~~~~~~~~~~~~
