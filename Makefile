@@ -195,6 +195,11 @@ equiv: $(REVISION_BUILD)/equiv/pass
 
 # sign-off; CHECK_ARGS gives the partial runs below their threads, as CI does
 CHECK_ARGS ?=
+# Whole sign-off runs take SIGNOFF_ARGS, with -j SIGNOFF_THREADS added where SIGNOFF_ARGS gives no -j:
+# the schedule's peaks (SIGNOFF_MEMORY) are measured at 3 threads.
+SIGNOFF_ARGS ?=
+SIGNOFF_THREADS ?= 3
+SIGNOFF_RUN_ARGS = $(strip $(SIGNOFF_ARGS) $(if $(filter -j -j%,$(SIGNOFF_ARGS)),,-j $(SIGNOFF_THREADS)))
 
 # patched copies are made one at a time, since checks that run side by side share ECO 1's copy
 SOURCES_LOCK = mkdir -p build && flock build/sources.lock
@@ -262,13 +267,16 @@ layouts-lp-fast: $(if $(filter layouts,$(MAKECMDGOALS)),layouts-final)
 
 signoff:
 	@mkdir -p build/checks
-	@python3 scripts/signoff_schedule.py --table $(SIGNOFF_MEMORY) --signoff-args="$(SIGNOFF_ARGS)" \
+	@rm -f $(foreach revision,$(SIGNOFF_REVISIONS),build/checks/signoff_$(revision).log)
+	@python3 scripts/signoff_schedule.py --table $(SIGNOFF_MEMORY) --signoff-args="$(SIGNOFF_RUN_ARGS)" \
 	  --layout-threads $(LAYOUT_THREADS) --log-dir build/checks \
 	  --run-command '$(SIGNOFF_MAKE) REVISION={} $(SIGNOFF_RUN_TARGET)' \
 	  --phase 'base=$(SIGNOFF_MAKE) layouts-base' --phase 'final=$(SIGNOFF_MAKE) layouts-final' \
 	  --phase 'lp_fast=$(SIGNOFF_MAKE) layouts-lp-fast' $(addprefix --run ,$(SIGNOFF_ORDER)); \
 	status=$$?; for revision in $(SIGNOFF_REVISIONS); do \
-	  echo "== $$revision"; grep -E '^(FAIL|ERROR|SIGNOFF|own checks|signoff peak|== )' build/checks/signoff_$$revision.log; \
+	  echo "== $$revision"; log=build/checks/signoff_$$revision.log; \
+	  if [ -f $$log ]; then grep -E '^(FAIL|ERROR|SIGNOFF|own checks|signoff peak|== )' $$log; \
+	  else echo "FAIL no sign-off of $$revision: the schedule started no run, so $$log was not written"; fi; \
 	done; exit $$status
 
 signoff-schedule-selftest:
@@ -289,7 +297,7 @@ hold-eco-extract:
 signoff-revision:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/peak_memory.py --out $(CHECKS_DIR)/signoff_peak_mb -- \
-	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); echo $$? > $(CHECKS_DIR)/signoff_status
+	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS); echo $$? > $(CHECKS_DIR)/signoff_status
 	@echo "signoff peak memory: $$(cat $(CHECKS_DIR)/signoff_peak_mb 2> /dev/null || echo 'not measured') MB"
 	$(MAKE) --no-print-directory own-checks
 	@exit $$(cat $(CHECKS_DIR)/signoff_status)

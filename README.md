@@ -77,7 +77,7 @@ The spare-cell database is made by a scripted stage on the final revision's rout
 - The low-power layout's last hold repair reads sign-off's extraction of the spare-cell database (`make hold-eco-extract`), so `make layouts` runs that sign-off check as a build step. After detailed routing, up to ten paths into the intermediate store had missed hold at the fast corner by up to 0.11 ns although the flow repairs hold on global routes with 0.1 ns of margin; the cause is the global-route estimate, which charges Metal3 at 0.183 fF/um where the long data wires between the intermediate store's SRAMs extract at about 0.096 fF/um, so their data delay and hold looked up to 0.12 ns better before routing (the design review's R4).
 - The low-power bench runs in sign-off's simulator take about 2.5 to 4 minutes (167 s in run l02) against a budget of 40 s, because of the gated clocks, which makes its gate-level and mutant runs slow.
 - The low-power spare-cell database has 46 islands, 28 of them in the requantizer region, against 49 and 32 in ECO 1's, because the region is narrower for the smaller netlist.
-- `make signoff` schedules the whole sign-off runs by memory: the peaks in runs/signoff_memory.csv, measured at the same `-j`, and the layouts' peak while they run add up to at most 85% of the machine's memory, and a configuration without a measured peak stops it before anything starts. The table keeps each configuration's highest measured peak at 3 threads (base 15,161 MB, final 14,786 MB, the spare-cell database 16,832 MB, ECO 1 16,400 MB, the low-power revision 16,688 MB and the speed grade 14,630 MB) and the layouts' at 8 threads (5,929 MB, run memory-2), so on a 47 GB machine two sign-off runs go side by side. A configuration's peak has varied from run to run by up to 5 GB (the spare-cell database's from 11,786 to 16,832 MB), and peaks are sampled every 2 s, so a shorter spike can be missed; the 15% left over also serves the page cache and other work. Four runs started side by side by hand lost one to the kernel's memory limit (run signoff-5). The layouts' peak was sampled by a watcher attached to a running `make layouts`, not by the wrapper that the schedule uses.
+- `make signoff` schedules the whole sign-off runs by memory: the peaks in runs/signoff_memory.csv, measured at the same `-j` (3 unless `SIGNOFF_ARGS` gives one; `SIGNOFF_THREADS` sets it), and the layouts' peak while they run add up to at most 85% of the machine's memory, and a configuration without a measured peak stops it before anything starts. The table keeps each configuration's highest measured peak at 3 threads (base 15,161 MB, final 14,786 MB, the spare-cell database 16,832 MB, ECO 1 16,400 MB, the low-power revision 16,688 MB and the speed grade 14,630 MB) and the layouts' at 8 threads (5,929 MB, run memory-2), so on a 47 GB machine two sign-off runs go side by side. A configuration's peak has varied from run to run by up to 5 GB (the spare-cell database's from 11,786 to 16,832 MB), and peaks are sampled every 2 s, so a shorter spike can be missed; the 15% left over also serves the page cache and other work. Four runs started side by side by hand lost one to the kernel's memory limit (run signoff-5). The layouts' peak was sampled by a watcher attached to a running `make layouts`, not by the wrapper that the schedule uses.
 - The own clock-tree check takes the skew over every pair of `clk` sinks with sign-off's derates, less the late-minus-early difference on the path that the two share. Its tree walk was not exercised on inverters, `sg13g2_lgcp_1` gates or falling-edge sinks, which no database has, and it gives the port no source latency.
 - The spare stage picks each island's clock source by placement estimates at slow (`SPARES_CLOCK_BALANCE`), which ran up to 0.37 ns from sign-off's extraction on these trees, so the speed grade's last stage, on sign-off's extraction, also puts a buffer in front of clock pins reached before 1.45 ns (with the late derate) and upsizes leaf buffers that reach one after 1.78 ns. The low-power revision has no such last step, and its skew of 0.578 ns at slow (run signoff-5) is set by spare islands.
 - The router can take a net the long way round an SRAM that its global route crossed, which no estimate before routing shows. The base's detailed-route stage extracts its wires and repairs slew and load once more (flow/route_repair.tcl, with the platform's extraction rules, which gave 2.71 ns where sign-off's gave 3.02 ns); the other revisions' full layouts do not, and their last stage (low power and speed grade) or sign-off's electrical check is what finds such a net there.
@@ -101,7 +101,7 @@ The project needs the installed tools named in tools/README.rst, which also says
 | `make model` | the reference model's tests, both revisions |
 | `make sim`, `make final-sim`, `make final_eco1-sim`, `make unit` | every bench run of a revision in the four-state simulator; the unit benches |
 | `make synth`, `make place`, `make layout` | synthesis, the flow to placement, the flow to GDS |
-| `make layouts`, `make signoff` | all six configurations' databases from a clean checkout to GDS, each later one from the database before it, in three phases (the base; the final revision, its spare cells and ECO 1; the low-power revision and the speed grade); `make signoff` starts each whole sign-off run as soon as its layout's phase has ended and its measured peak memory fits beside what is running, longest runs first, and every own check of each (scripts/signoff_schedule.py) |
+| `make layouts`, `make signoff` | all six configurations' databases from a clean checkout to GDS, each later one from the database before it, in three phases (the base; the final revision, its spare cells and ECO 1; the low-power revision and the speed grade); `make signoff` starts each whole sign-off run, at `-j 3` unless `SIGNOFF_ARGS` gives `-j`, as soon as its layout's phase has ended and its measured peak memory fits beside what is running, longest runs first, and every own check of each (scripts/signoff_schedule.py) |
 | `make REVISION=final_spares layout`, `make REVISION=final_eco1 synth layout` | the spare-cell database, and ECO 1 on it |
 | `make REVISION=final_eco1 eco-slack` | slack of the paths that ECO 1 changes, at the slow and fast corners |
 | `make REVISION=final_lp_full layout`, `make REVISION=final_lp_spares layout`, `make REVISION=final_lp synth layout` | the low-power revision's full layout, its spare cells, and its last hold repair |
