@@ -57,3 +57,9 @@ signoff-5 base,sign-off,0.43,0.00,0.08,,0,975924
 signoff-5 final_fast,sign-off,0.11,0.00,0.09,,0,1022500
 signoff-5 final_eco1 (first ECO database; superseded),sign-off,0.42,0.00,0.01,,0,1067430
 signoff-5 final_eco1,sign-off,0.40,0.00,0.01,,0,1067431
+signoff-6 base,sign-off,0.43,0.00,0.08,,0,975924
+signoff-6 final,sign-off,0.57,0.00,0.01,,0,1052933
+signoff-6 final_spares,sign-off,0.57,0.00,0.01,,0,1067431
+signoff-6 final_eco1,sign-off,0.40,0.00,0.01,,0,1067431
+signoff-6 final_lp,sign-off,0.56,0.00,0.09,,0,1011610
+signoff-6 final_fast,sign-off,0.11,0.00,0.09,,0,1022500

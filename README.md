@@ -39,7 +39,7 @@ The block is flat, so no flat timing across a hierarchy applies.
 
 ## Status
 
-**Release 1.3 is not made.** Two port faults were found in every revision and mended in the RTL (commit ae71202): `dram_rd_rsp_ready` was high while `rst_n` held the `clk` domain in reset, and STATUS idle never came when run was cleared inside a macroblock or the input paused between its blocks (Humpback-tr interface, Registers). The bench checks every ready and valid output in reset and has a stop test, each seen to fail on the unmended RTL and to pass on the mended one, and every revision runs its resets and stall runs at two `hclk` phases. Every database was laid out again from the mended RTL (run m01; ECO 1's stage again at commit 4fd6c23, which taps no net at the fanout limit), and each was signed off in the work checkout with `make REVISION=<configuration> signoff-revision SIGNOFF_ARGS="--record -j 3"` (run signoff-5): all six configurations gave SIGNOFF PASS and passed every own check. The own clock-tree check measures insertion and skew with sign-off's 5% derates and common-path pessimism removed. The views of the six databases were built and checked (run views-3): every check passed but one timing-model arc of the low-power revision, the setup arc of `ahb_wdata[30]` at the fast corner, 15.23 ps optimistic against a tolerance of 15 ps (see Readings, weaknesses and unmet items). No release run of a clean checkout was made, so no release carries the mends yet.
+**Release 1.3 is not made.** Two port faults were found in every revision and mended in the RTL (commit ae71202): `dram_rd_rsp_ready` was high while `rst_n` held the `clk` domain in reset, and STATUS idle never came when run was cleared inside a macroblock or the input paused between its blocks (Humpback-tr interface, Registers). The bench checks every ready and valid output in reset and has a stop test, each seen to fail on the unmended RTL and to pass on the mended one, and every revision runs its resets and stall runs at two `hclk` phases. Every database was laid out again from the mended RTL (run m01; ECO 1's stage again at commit 4fd6c23, which taps no net at the fanout limit), and each was signed off in the work checkout with `make REVISION=<configuration> signoff-revision SIGNOFF_ARGS="--record -j 3"` (run signoff-5): all six configurations gave SIGNOFF PASS and passed every own check. The own clock-tree check measures insertion and skew with sign-off's 5% derates and common-path pessimism removed. The views of the six databases were built and checked (run views-3): every check passed but one timing-model arc of the low-power revision, the setup arc of `ahb_wdata[30]` at the fast corner, 15.23 ps optimistic against a tolerance of 15 ps (see Readings, weaknesses and unmet items). From a fresh clone of commit 1d62d41 with an empty HOME and an empty build folder, `make signoff` with no arguments built all six databases, each DEF byte for byte the one that signoff-5 signed off, and gave SIGNOFF PASS for each with every own check passing, in 291 minutes (runs/signoff-6.rst). That run used neither `--release` nor `--record`, so no release carries the mends yet.
 
 Releases 1.0 to 1.2 carry both port faults. A chip built as the integration notes say resets the memory controller's port with `rst_n`, so it offers no read data in reset; software that stops the engine inside a macroblock must set run again to finish it before it can rewrite the offset tables, the shift-matrix store or ERRBASE.
 
