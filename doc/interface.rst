@@ -297,9 +297,9 @@ Outcomes where requests meet
    * - ``hresetn`` asserted during a transfer
      - the transfer is dropped if it has not been performed; a write already performed stays
    * - AHB-Lite transfer in the first cycle after ``hresetn`` ends
-     - completed normally, after wait states
+     - completed normally, after wait states, once ``rst_n`` has been high for 8 ``hclk`` cycles. Before that, the rows for ``rst_n`` apply.
    * - AHB-Lite transfer in the first cycle after ``rst_n`` ends
-     - ERROR, nothing written, because the slave learns of the release only after the synchronizers; transfers that start 8 or more ``hclk`` cycles after ``rst_n`` rises complete normally
+     - ERROR, nothing written, because the slave learns of the release only after the synchronizers; transfers that start 8 or more ``hclk`` cycles after ``rst_n`` rises complete normally. If ``hresetn`` ended in one of the two ``hclk`` cycles before the address phase, the transfer gets ERROR with nothing written or completes normally.
    * - AHB-Lite transfer that starts 2 to 7 ``hclk`` cycles after ``rst_n`` ends
      - either ERROR with nothing written or normal completion, depending on the phase of the two clocks
    * - read of the first picture's blocks and the previous reference picture's writes
@@ -349,7 +349,7 @@ A requantized level of magnitude 1 at zigzag position 16 or later is sent as 0 w
    * - offset table access in the first cycle after ``rst_n`` ends
      - ERROR, nothing written, as for every register; from the 8th ``hclk`` cycle after ``rst_n`` rises the access completes, and in between either outcome can occur
    * - offset table access in the first cycle after ``hresetn`` ends
-     - completed normally, after wait states
+     - as for every register
    * - weighting-matrix beat directly behind a block whose last levels are held by the look-ahead
      - held until the block's last level has been requantized and has left the look-ahead, then applied
    * - AHB-Lite access to 0x008
@@ -400,7 +400,7 @@ While bit p is set, no level of a program p block is zeroed by the isolated-leve
    * - KEEP_ISOLATED access in the first cycle after ``rst_n`` ends
      - ERROR, nothing written, as for every register; from the 8th ``hclk`` cycle after ``rst_n`` rises the access completes, and in between either outcome can occur
    * - KEEP_ISOLATED access in the first cycle after ``hresetn`` ends
-     - completed normally, after wait states
+     - as for every register
 
 Low-power revision
 ------------------
